@@ -202,7 +202,10 @@ AHB-Lite slave
      - out
      - 32
 
-The slave is zero wait state. It takes a transfer when ``ahb_hsel``,
+The slave answers without wait states, with two exceptions: a write to
+``WINDOW``, and a write to ``CONTROL`` while a handshake is busy, take one
+wait state, because their response depends on the write data, which arrives
+late in the data phase. It takes a transfer when ``ahb_hsel``,
 ``ahb_hready`` and ``ahb_htrans[1]`` are high. Bursts are taken as their
 single transfers, and ``ahb_hprot`` is ignored. An ERROR response is the
 usual two cycles: ``ahb_hreadyout`` low with ``ahb_hresp`` high, then both

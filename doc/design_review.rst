@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any RTL was written,
+by working concrete cases through it. Each case below failed on the plan as
+it then stood. The table gives the fix and the test or run that covers it.
+Run names are the testbench's ``+test=`` values.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Each lane framed its own blocks and fusion waited for all eight. A
+       10-cycle gap on one lane put its blocks 10 cycles behind, every fused
+       estimate then landed 36 cycles after its block, and all lanes froze. A
+       lane enabled in traffic never matched. An estimate 64 cycles late
+       loaded as the next block's.
+     - high
+     - One block timer frames every lane through equal pipelines. Fusion runs
+       on a fixed schedule and never waits. Estimates carry their block index,
+       and missing or mismatched ones are left out and flagged.
+     - ``gap_enable`` run; round-trip probe on every lane
+   * - The pilot flag repeats every 16 cycles, so it cannot mark a block
+       start. After a one-cycle gap the pilot at block cycle 40 was taken as
+       the first pilot and correlated with the wrong sequence and sign.
+     - medium
+     - Lanes run in lockstep and start runs at block starts. Pilots are
+       checked against the block strobe, and a misplaced pilot or a gap sets
+       a sticky framing flag until the next block.
+     - ``framing`` run
+   * - The window sum subtracts the block W back. When W changed from 16 to
+       8, eight blocks stayed in the sum for good, and from 8 to 16 it
+       subtracted blocks already gone. The same after reset or a gap.
+     - high
+     - The sum and a fill count are cleared on reset, gap and change of W.
+       Nothing is subtracted until W blocks are in, and the estimate is valid
+       only then.
+     - ``window_gains`` run against the reference model
+   * - Configuration to the partitions was called static, yet the shadows
+       change at block boundaries. A gain going from 0111 to 1000 could be
+       read as 1111 for a cycle, and the path to partition 7 was untimed.
+     - medium
+     - ``cfg_*`` are timed ports with budgets, loaded only on a registered
+       ``cfg_apply`` at a block start.
+     - partition port budgets in its constraints; ``window_gains`` run
+   * - 16QAM is symmetric under 90 degrees. A noise burst that moves the phase
+       accumulator by 90 degrees leaves the loop locked on the rotated grid.
+     - medium
+     - In pilot cycles the refiner compares the corrected lane 0 symbol with
+       the known pilot and removes the nearest multiple of 90 degrees.
+     - ``slip`` run (recovery within 16 cycles)
+   * - A fabric reset cleared the register file while the core still saw
+       the apply request, so a block start in that window copied defaults or
+       mixed bits into the shadows.
+     - medium
+     - Register file and handshakes are reset by ``rst_n``. ``hresetn``
+       resets the AHB-Lite interface alone.
+     - ``ahb`` run (``hresetn`` in each cycle of an apply)
+   * - A short loss of lock reset the core's shadows while the register file
+       kept its values. Read-back looked right and nothing reloaded them.
+     - high
+     - An apply runs by itself after every core reset, before output valid
+       can rise. A sticky flag records the loss of lock.
+     - ``lock_loss`` run
+   * - The PLL reset control and settings were plain scan flops. In shift
+       they change every 10 ns, against the PLL's 20 ns rule.
+     - medium
+     - The PLL is held in reset while ``scan_mode`` is high, and the hold
+       count restarts when it falls.
+     - ``resets`` run with the PLL model's rule check; scan shift simulation
+   * - Rotating every matrix at the top twice needed about 192 real
+       multipliers, over 77,000 cells against 14,000.
+     - high
+     - Phase and polarization are separated in the partition. The top works
+       on angles and phase-free matrices with adders.
+     - first synthesis of the top (cell count in runs/)
+   * - With all partitions in R0 the estimate pins of partitions 3 and 4 lay
+       over the PLL halo, and about 200 nets had to run sideways in a 12 um
+       channel beside the exchange wires.
+     - high
+     - Partitions 4 to 7 are mirrored. Estimate pins lie within 29 um of the
+       west edge in R0. The channel above the halo is 12 um and the spine
+       62 um.
+     - floorplan check script; global-route congestion of the top
+
+The budgets check also found that the top's static IR drop stays within
+1.5% only with VDD bumps no more than about 45 um apart. The plan uses
+40 um. The top's IR run covers it.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The timer started only on the first run after reset. A later run that
+       began its own block 16 cycles into the timer's block had every pilot
+       on a legal cycle but with the wrong index, and no flag was raised. A
+       loss of lock restarted the timer in mid-block.
+     - high
+     - The timer restarts its grid at the first valid cycle after all
+       enabled lanes were idle. ``core_ready`` tells the equalizer when to
+       start, at block cycle 0.
+     - ``idle_apply`` run (restart after an idle gap); ``lock_loss`` run
+   * - The phase removed from the matrix was undefined. Half the
+       determinant's phase is known only modulo 180 degrees, so a phase
+       passing 90 degrees flipped the phase-free matrix and the window sum
+       cancelled. Neighbours on different branches cancelled in smoothing.
+     - high
+     - Half the determinant's phase, on the branch nearest the previous
+       block's angle. The fusion engine unwraps each angle modulo 180 degrees
+       against the common phase and negates the matrix when it shifts the
+       angle by 180 degrees.
+     - ``workload`` run with a drifting laser phase, against the reference
+       model
+   * - The corrector used the conjugate transpose, which does not invert a
+       channel with gain or polarization-dependent loss. With a gain of 0.8
+       the outer levels fell below the decision threshold.
+     - high
+     - The corrector uses the inverse, formed once a block as the adjugate
+       times one real reciprocal of the determinant.
+     - ``workload`` run with gains of 0.7 to 1.0 and polarization-dependent
+       loss
+   * - Configuration could change while the core copied it, giving mixed or
+       metastable shadows, and an automatic apply could load a half-written
+       set.
+     - medium
+     - An apply copies the register file into holding registers, which stay
+       still until the core acknowledges. The automatic apply reuses them. A
+       second apply while one is busy gets ERROR.
+     - ``ahb`` and ``window_gains`` runs
+   * - An apply before traffic never completed, because applies waited for a
+       block start that the stopped timer never gave.
+     - medium
+     - While the timer is stopped an apply is taken at once in the top and
+       the partitions.
+     - ``idle_apply`` run
+   * - AHB writes were accepted with OKAY and lost while ``rst_n`` held the
+       register file in reset and ``hresetn`` was high.
+     - medium
+     - Every register access gets ERROR while the register file's
+       synchronized reset is active, including a transfer whose data phase it
+       interrupts. The response logic stays on ``hresetn``.
+     - ``resets`` run

@@ -1,0 +1,9 @@
+// Controls and counters of the behavioural PLL model, shared with the testbench.
+`timescale 1ns/1ps
+
+package pll_model_pkg;
+
+  bit drop_lock;            // forces lock low while set
+  int unsigned rule_violations;   // setting changes within 20 ns of the release or after it
+
+endpackage
