@@ -26,7 +26,7 @@ First round
      - One block timer frames every lane through equal pipelines. Fusion runs
        on a fixed schedule and never waits. Estimates carry their block index,
        and missing or mismatched ones are left out and flagged.
-     - ``gap_enable`` run; round-trip probe on every lane
+     - ``gaps`` run; round-trip probe on every lane
    * - The pilot flag repeats every 16 cycles, so it cannot mark a block
        start. After a one-cycle gap the pilot at block cycle 40 was taken as
        the first pilot and correlated with the wrong sequence and sign.
@@ -42,14 +42,14 @@ First round
      - The sum and a fill count are cleared on reset, gap and change of W.
        Nothing is subtracted until W blocks are in, and the estimate is valid
        only then.
-     - ``window_gains`` run against the reference model
+     - ``window`` run against the reference model
    * - Configuration to the partitions was called static, yet the shadows
        change at block boundaries. A gain going from 0111 to 1000 could be
        read as 1111 for a cycle, and the path to partition 7 was untimed.
      - medium
      - ``cfg_*`` are timed ports with budgets, loaded only on a registered
        ``cfg_apply`` at a block start.
-     - partition port budgets in its constraints; ``window_gains`` run
+     - partition port budgets in its constraints; ``window`` run
    * - 16QAM is symmetric under 90 degrees. A noise burst that moves the phase
        accumulator by 90 degrees leaves the loop locked on the rotated grid.
      - medium
@@ -68,7 +68,7 @@ First round
      - high
      - An apply runs by itself after every core reset, before output valid
        can rise. A sticky flag records the loss of lock.
-     - ``lock_loss`` run
+     - ``lock`` run
    * - The PLL reset control and settings were plain scan flops. In shift
        they change every 10 ns, against the PLL's 20 ns rule.
      - medium
@@ -113,7 +113,7 @@ Second round
      - The timer restarts its grid at the first valid cycle after all
        enabled lanes were idle. ``core_ready`` tells the equalizer when to
        start, at block cycle 0.
-     - ``idle_apply`` run (restart after an idle gap); ``lock_loss`` run
+     - ``idle`` run (restart after an idle gap); ``lock`` run
    * - The phase removed from the matrix was undefined. Half the
        determinant's phase is known only modulo 180 degrees, so a phase
        passing 90 degrees flipped the phase-free matrix and the window sum
@@ -140,13 +140,13 @@ Second round
      - An apply copies the register file into holding registers, which stay
        still until the core acknowledges. The automatic apply reuses them. A
        second apply while one is busy gets ERROR.
-     - ``ahb`` and ``window_gains`` runs
+     - ``ahb`` and ``window`` runs
    * - An apply before traffic never completed, because applies waited for a
        block start that the stopped timer never gave.
      - medium
      - While the timer is stopped an apply is taken at once in the top and
        the partitions.
-     - ``idle_apply`` run
+     - ``idle`` run
    * - AHB writes were accepted with OKAY and lost while ``rst_n`` held the
        register file in reset and ``hresetn`` was high.
      - medium

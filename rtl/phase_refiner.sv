@@ -1,0 +1,243 @@
+// Phase rotation of the corrected symbols and the decision-directed phase loop.
+module phase_refiner (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [7:0][9:0]  corrected,        // corrector output, two cycles after the delay output
+  input  logic [15:0]      pilot_phase,      // at the delay output
+  input  logic             symbol_enable,    // at the delay output
+  input  logic             symbol_pilot,     // at the delay output
+  input  logic [1:0]       pilot_number,     // at the delay output
+  input  logic [3:0]       kp_shift,
+  input  logic [3:0]       ki_shift,
+  output logic             sym_out_valid,
+  output logic [63:0]      sym_out_data,
+  output logic             status_slip
+);
+
+  // Values are numbered symbol 0 X, symbol 0 Y, symbol 1 X, symbol 1 Y.
+  logic        [2:0]  enable_pipe;           // one cycle to three cycles after the delay output
+  logic        [3:0]  pilot_pipe;            // one cycle to four cycles after the delay output
+  logic        [1:0]  number_pipe [4];
+  logic        [15:0] delayed_phase;
+  logic        [15:0] total_phase;
+  logic signed [11:0] table_cosine;
+  logic signed [11:0] table_sine;
+  logic signed [11:0] rotation_cosine;
+  logic signed [11:0] rotation_sine;
+  logic signed [9:0]  corrected_real [4];
+  logic signed [9:0]  corrected_imag [4];
+  logic signed [23:0] rotated_sum_real [4];
+  logic signed [23:0] rotated_sum_imag [4];
+  logic        [63:0] rotated_data;
+
+  logic signed [7:0]  decided_real [4];
+  logic signed [7:0]  decided_imag [4];
+  logic signed [2:0]  decision_real [4];     // in units of 16
+  logic signed [2:0]  decision_imag [4];
+  logic signed [10:0] detector_term [4];
+  logic               inphase_negative;
+  logic               quadrature_negative;
+  logic signed [9:0]  slip_real;
+  logic signed [9:0]  slip_imag;
+  logic        [9:0]  slip_real_magnitude;
+  logic        [9:0]  slip_imag_magnitude;
+  logic        [1:0]  slip_now;
+
+  logic signed [10:0] term_register [4];
+  logic        [2:0]  loop_valid;            // one cycle to three cycles after the output register
+  logic        [1:0]  slip_quadrant [3];
+  logic signed [12:0] phase_error;
+  logic signed [24:0] scaled_error;
+  logic signed [24:0] integral_increment;
+  logic signed [25:0] integral_sum;
+  logic signed [23:0] integral;
+  logic        [23:0] proportional;
+  logic        [23:0] phase_accumulator;
+
+  // SIDE PIPELINE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable_pipe <= '0;
+    end else begin
+      enable_pipe <= {enable_pipe[1:0], symbol_enable};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pilot_pipe <= {pilot_pipe[2:0], symbol_pilot};
+    number_pipe[0] <= pilot_number;
+    for (int stage = 1; stage < 4; stage++) begin
+      number_pipe[stage] <= number_pipe[stage-1];
+    end
+    delayed_phase <= pilot_phase;
+  end
+
+  // TOTAL PHASE AND TABLE
+  assign total_phase = delayed_phase + phase_accumulator[23:8];
+
+  sine_cosine u_table (
+    .angle_index  (10'(total_phase >> 6)),
+    .cosine_value (table_cosine),
+    .sine_value   (table_sine)
+  );
+
+  always_ff @(posedge clk) begin
+    rotation_cosine <= table_cosine;
+    rotation_sine <= table_sine;
+  end
+
+  // ROTATION PRODUCTS
+  // The rounding half of the output stage is added here.
+  always_comb begin
+    for (int value = 0; value < 4; value++) begin
+      corrected_real[value] = corrected[2*value];
+      corrected_imag[value] = corrected[2*value + 1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int value = 0; value < 4; value++) begin
+      rotated_sum_real[value] <= 24'(corrected_real[value]) * 24'(rotation_cosine)
+                               + 24'(corrected_imag[value]) * 24'(rotation_sine)
+                               + 24'sd1024;
+      rotated_sum_imag[value] <= 24'(corrected_imag[value]) * 24'(rotation_cosine)
+                               - 24'(corrected_real[value]) * 24'(rotation_sine)
+                               + 24'sd1024;
+    end
+  end
+
+  // OUTPUT REGISTER
+  function automatic logic [7:0] saturate(logic signed [23:0] value);
+    if (value > 24'sd127) begin
+      saturate = 8'h7f;
+    end else if (value < -24'sd128) begin
+      saturate = 8'h80;
+    end else begin
+      saturate = value[7:0];
+    end
+  endfunction
+
+  always_comb begin
+    for (int value = 0; value < 4; value++) begin
+      rotated_data[16*value +: 8] = saturate(rotated_sum_real[value] >>> 11);
+      rotated_data[16*value + 8 +: 8] = saturate(rotated_sum_imag[value] >>> 11);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sym_out_valid <= 1'b0;
+      sym_out_data <= '0;
+    end else begin
+      sym_out_valid <= enable_pipe[2];
+      sym_out_data <= enable_pipe[2] ? rotated_data : 64'd0;
+    end
+  end
+
+  // SLICER AND DETECTOR
+  // In a pilot cycle symbol 0 takes the known pilot as its decision.
+  assign inphase_negative = number_pipe[3][1] ^ number_pipe[3][0];
+  assign quadrature_negative = number_pipe[3][1];
+
+  function automatic logic signed [2:0] slice(logic signed [7:0] value);
+    if (value < -8'sd32) begin
+      slice = -3'sd3;
+    end else if (value < 8'sd0) begin
+      slice = -3'sd1;
+    end else if (value < 8'sd32) begin
+      slice = 3'sd1;
+    end else begin
+      slice = 3'sd3;
+    end
+  endfunction
+
+  always_comb begin
+    for (int value = 0; value < 4; value++) begin
+      decided_real[value] = sym_out_data[16*value +: 8];
+      decided_imag[value] = sym_out_data[16*value + 8 +: 8];
+      decision_real[value] = slice(decided_real[value]);
+      decision_imag[value] = slice(decided_imag[value]);
+    end
+    if (pilot_pipe[3]) begin
+      decision_real[0] = inphase_negative ? -3'sd2 : 3'sd2;
+      decision_imag[0] = quadrature_negative ? -3'sd2 : 3'sd2;
+      decision_real[1] = (inphase_negative ^ number_pipe[3][0]) ? -3'sd2 : 3'sd2;
+      decision_imag[1] = (quadrature_negative ^ number_pipe[3][0]) ? -3'sd2 : 3'sd2;
+    end
+    for (int value = 0; value < 4; value++) begin
+      detector_term[value] = 11'(decided_imag[value]) * 11'(decision_real[value])
+                           - 11'(decided_real[value]) * 11'(decision_imag[value]);
+    end
+  end
+
+  // SLIP CHECK
+  assign slip_real = (inphase_negative ? -10'(decided_real[0]) : 10'(decided_real[0]))
+                   + (quadrature_negative ? -10'(decided_imag[0]) : 10'(decided_imag[0]));
+  assign slip_imag = (inphase_negative ? -10'(decided_imag[0]) : 10'(decided_imag[0]))
+                   - (quadrature_negative ? -10'(decided_real[0]) : 10'(decided_real[0]));
+  assign slip_real_magnitude = slip_real[9] ? -slip_real : slip_real;
+  assign slip_imag_magnitude = slip_imag[9] ? -slip_imag : slip_imag;
+
+  always_comb begin
+    if (!pilot_pipe[3]) begin
+      slip_now = 2'd0;
+    end else if (slip_real_magnitude >= slip_imag_magnitude) begin
+      slip_now = slip_real[9] ? 2'd2 : 2'd0;
+    end else begin
+      slip_now = slip_imag[9] ? 2'd3 : 2'd1;
+    end
+  end
+
+  // LOOP FILTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loop_valid <= '0;
+      status_slip <= 1'b0;
+      for (int stage = 0; stage < 3; stage++) begin
+        slip_quadrant[stage] <= '0;
+      end
+    end else begin
+      loop_valid <= {loop_valid[1:0], sym_out_valid};
+      status_slip <= (slip_now != 2'd0);
+      slip_quadrant[0] <= slip_now;
+      slip_quadrant[1] <= slip_quadrant[0];
+      slip_quadrant[2] <= slip_quadrant[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    term_register <= detector_term;
+    phase_error <= 13'(term_register[0]) + 13'(term_register[1])
+                 + 13'(term_register[2]) + 13'(term_register[3]);
+  end
+
+  assign scaled_error = 25'(phase_error) <<< 12;
+  assign integral_increment = scaled_error >>> ki_shift;
+  assign integral_sum = 26'(integral) + 26'(integral_increment);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !loop_valid[1]) begin
+      integral <= '0;
+    end else if (integral_sum > 26'sd8388607) begin
+      integral <= 24'sh7fffff;
+    end else if (integral_sum < -26'sd8388608) begin
+      integral <= 24'sh800000;
+    end else begin
+      integral <= 24'(integral_sum);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    proportional <= 24'(scaled_error >>> kp_shift);
+  end
+
+  // PHASE ACCUMULATOR
+  always_ff @(posedge clk) begin
+    if (!rst_n || !loop_valid[2]) begin
+      phase_accumulator <= '0;
+    end else begin
+      phase_accumulator <= phase_accumulator + proportional + integral + {slip_quadrant[2], 22'd0};
+    end
+  end
+
+endmodule

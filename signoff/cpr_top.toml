@@ -1,0 +1,36 @@
+include = "signoff/cpr_top.limits.toml"
+design = "designs/cpr_top.json"
+patience = 3
+
+[files]
+synth = "build/cpr_top/synth/cpr_top.v"
+def = "build/cpr_top/final.def"
+gds = "build/cpr_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cpr_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cpr_top_shift.sdc"]
+
+[[macro]]
+name = "cpr_pll"
+lef = "views/cpr_pll.lef"
+lib = { slow = "views/cpr_pll_ss.lib", typical = "views/cpr_pll_tt.lib", fast = "views/cpr_pll_ff.lib" }
+model = ["models/cpr_pll_model.sv"]
+
+[[macro]]
+name = "tracker"
+lef = "build/tracker/views/tracker.lef"
+gds = "build/tracker/final.gds"
+lib = { slow = "build/tracker/views/tracker_ss.lib", typical = "build/tracker/views/tracker_tt.lib", fast = "build/tracker/views/tracker_ff.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
