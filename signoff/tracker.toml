@@ -25,3 +25,38 @@ model = ["models/fakeregfile_64x64.v"]
 [[macro]]
 name = "cpr_pll"
 model = ["models/cpr_pll_model.sv"]
+# Port budgets of the partition (doc/plan.rst, section "Partition port budgets").
+# The first entry that matches binds for each key, so the mode-wide "*" entries come last.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "sym_in_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "sym_out_*"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [-0.02, 0.15]
+
+# Scan flops are swapped in after the floorplan and stitched after the first placement.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by place after the first global placement"

@@ -1,0 +1,140 @@
+THREADS ?= 4
+PYTHON_EXE ?= python3
+BUILD   := build/tracker
+LOGS    := $(BUILD)/logs
+
+include tools/tools.mk
+-include flow/cpr_top/rules.mk
+
+# SOURCES
+TRACKER_RTL ?= $(shell python3 -c 'import json; print(*json.load(open("designs/tracker.json"))["files"])')
+FUNC_SDC    := constraints/tracker_func.sdc
+SDC_HELPER  := /opt/signoff/sdc.tcl
+FLOW_COMMON := flow/tracker/setup.tcl flow/tracker/settings.tcl
+
+STAGE_ENV = BUILD_DIR=$(BUILD) FUNC_SDC=$(FUNC_SDC) NETLIST=$(BUILD)/synth/tracker.v
+
+.PHONY: all synth floorplan place cts route finish views picture equiv early check-floorplan clean signoff ci
+all: place
+
+# CONTENT STAMPS
+# A stamp holds the hashes of a stage's inputs and its settings, and is rewritten only when they
+# change, so a stage is redone on new content and not on a new date.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.FORCE:
+
+# SYNTHESIS
+$(BUILD)/synth.stamp: .FORCE
+	$(call stamp,$(TRACKER_RTL) $(FUNC_SDC) $(SDC_HELPER) $(SYNTH_SCRIPT),$(SYNTH_VERSION))
+
+$(BUILD)/synth/tracker.v: $(BUILD)/synth.stamp
+	@mkdir -p $(@D) $(LOGS)
+	$(SYNTH_RUN) tracker $(@D) $(FUNC_SDC) $(TRACKER_RTL) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(LOGS)/synth.log
+
+synth: $(BUILD)/synth/tracker.v
+
+# FLOORPLAN, SCAN SWAP, POWER GRID AND PINS
+FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/tracker/floorplan.tcl flow/tracker/scan_swap.tcl \
+                     flow/tracker/pdn.tcl flow/tracker/pins.tcl
+
+$(BUILD)/floorplan.stamp: $(BUILD)/synth/tracker.v .FORCE
+	$(call stamp,$< $(FUNC_SDC) $(FLOORPLAN_SCRIPTS),$(ROUTER_VERSION))
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
+	@mkdir -p $(LOGS)
+	$(STAGE_ENV) $(ROUTER_RUN) -log $(LOGS)/floorplan.log flow/tracker/floorplan.tcl > /dev/null
+
+floorplan: $(BUILD)/floorplan.odb
+
+# PLACEMENT AND SCAN STITCHING
+PLACE_SCRIPTS := $(FLOW_COMMON) flow/tracker/place.tcl flow/tracker/scan_stitch.tcl
+
+$(BUILD)/place.stamp: $(BUILD)/floorplan.odb .FORCE
+	$(call stamp,$(BUILD)/floorplan.def $(FUNC_SDC) $(PLACE_SCRIPTS),$(ROUTER_VERSION))
+
+$(BUILD)/place.odb: $(BUILD)/place.stamp
+	$(STAGE_ENV) $(ROUTER_RUN) -log $(LOGS)/place.log flow/tracker/place.tcl > /dev/null
+	@cat $(BUILD)/reports/place_summary.rpt
+
+place: $(BUILD)/place.odb
+
+# CLOCK TREE
+CTS_SCRIPTS := $(FLOW_COMMON) flow/tracker/cts.tcl
+
+$(BUILD)/cts.stamp: $(BUILD)/place.odb .FORCE
+	$(call stamp,$(BUILD)/place.def $(FUNC_SDC) $(CTS_SCRIPTS),$(ROUTER_VERSION))
+
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp
+	$(STAGE_ENV) $(ROUTER_RUN) -log $(LOGS)/cts.log flow/tracker/cts.tcl > /dev/null
+	@cat $(BUILD)/reports/cts_summary.rpt
+
+cts: $(BUILD)/cts.odb
+
+# ROUTING
+ROUTE_SCRIPTS := $(FLOW_COMMON) flow/tracker/route.tcl
+
+$(BUILD)/route.stamp: $(BUILD)/cts.odb .FORCE
+	$(call stamp,$(BUILD)/cts.def $(FUNC_SDC) $(ROUTE_SCRIPTS),$(ROUTER_VERSION))
+
+$(BUILD)/route.odb: $(BUILD)/route.stamp
+	$(STAGE_ENV) $(ROUTER_RUN) -log $(LOGS)/route.log flow/tracker/route.tcl > /dev/null
+	@cat $(BUILD)/reports/route_summary.rpt
+
+route: $(BUILD)/route.odb
+
+# FINAL DATABASE, NETLIST AND GDS
+FINISH_SCRIPTS := $(FLOW_COMMON) flow/tracker/finish.tcl scripts/merge_gds.py
+
+$(BUILD)/finish.stamp: $(BUILD)/route.odb .FORCE
+	$(call stamp,$(BUILD)/route.def $(FINISH_SCRIPTS),$(ROUTER_VERSION))
+
+$(BUILD)/final.gds: $(BUILD)/finish.stamp
+	$(STAGE_ENV) $(ROUTER_RUN) -log $(LOGS)/finish.log flow/tracker/finish.tcl > /dev/null
+	$(PYTHON_EXE) scripts/merge_gds.py $(BUILD)/final.def $@ tracker > $(LOGS)/merge_gds.log
+
+finish: $(BUILD)/final.gds
+
+# ABSTRACT AND TIMING VIEWS
+VIEW_SCRIPTS := $(FLOW_COMMON) flow/tracker/views.tcl
+
+$(BUILD)/views.stamp: $(BUILD)/final.gds .FORCE
+	$(call stamp,$(BUILD)/final.def $(FUNC_SDC) $(VIEW_SCRIPTS),$(ROUTER_VERSION))
+
+$(BUILD)/views/tracker.lef: $(BUILD)/views.stamp
+	for corner in slow typical fast; do \
+	  $(STAGE_ENV) VIEW_CORNER=$$corner $(ROUTER_RUN) -log $(LOGS)/views_$$corner.log flow/tracker/views.tcl > /dev/null || exit 1; \
+	done
+
+views: $(BUILD)/views/tracker.lef
+
+# CHECKS
+LAYOUT_CHECK := openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan: $(BUILD)/place.odb
+	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD)/floorplan.def $(LAYOUT_CHECK)
+	CHECK_STAGE=place CHECK_DEF=$(BUILD)/place.def $(LAYOUT_CHECK)
+
+# Drawn by OpenROAD from the DEF, since the router draws no pictures and its database is its own.
+picture: $(BUILD)/final.gds
+	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(BUILD)/tracker.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1
+
+equiv: $(BUILD)/place.odb
+	$(call equiv_run,$(BUILD)/place.v,$(BUILD)/equiv,$(BUILD)/synth/stages,$(TRACKER_RTL))
+
+early: $(BUILD)/place.odb
+	signoff run signoff/tracker.toml --early $(BUILD)/place.def
+
+# SIGN-OFF AND CI
+# The integration rules add their own recipes to these double-colon targets.
+signoff::
+ci::
+
+clean:
+	rm -rf $(BUILD)

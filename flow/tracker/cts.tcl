@@ -1,0 +1,85 @@
+source [file dirname [info script]]/setup.tcl
+load_stage place
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM CLOCK PINS
+# The tree builder gives macros a tree of their own, clocked well ahead of the flops, which costs
+# hold buffers at every SRAM input. The SRAM clock pins leave the clock net for the build and get
+# a buffer of their own in the register tree afterwards.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin {rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    $iterm disconnect
+    lappend sram_clock_pins $iterm
+  }
+}
+
+# TREE
+# The platform prices clock wires at 51 ohm/um, where M5 has 19.
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew $clock_skew_limit
+set_propagated_clock [all_clocks]
+
+# SRAM CLOCK BUFFERS
+# Each SRAM gets a clock buffer of its own beside its clock pins, fed from the net above the leaf
+# buffer of the nearest flop. The SRAM is then clocked with the flops, and the long wire to its
+# pins stays off the flops' leaf, whose slew it would spoil.
+set buffer_master [[ord::get_db] findMaster $clock_buffer]
+set index 0
+foreach {rclk wclk} $sram_clock_pins {
+  set sram [$rclk getInst]
+  set pin_box [$rclk getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+  set nearest ""
+  set best 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $inst
+      set best $distance
+    }
+  }
+  set leaf_driver [[[$nearest findITerm CLK] getNet] getFirstOutput]
+  set feed_net [[[$leaf_driver getInst] findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_$index"]
+  set net [odb::dbNet_create $block "clknet_sram_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed_net
+  [$buffer findITerm Y] connect $net
+  $rclk connect $net
+  $wclk connect $net
+  $buffer setLocation [expr {$pin_x + round(2 * $macro_halo * $dbu)}] [expr {$pin_y}]
+  $buffer setPlacementStatus PLACED
+  puts "[$sram getName] is clocked by clkbuf_sram_$index beside the leaf of [$nearest getName]"
+  incr index
+}
+global_connect
+repair_clock_tree
+
+# REPAIR BEHIND THE TREE
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew cap fanout} \
+  > $build/reports/cts_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 > $build/reports/cts_hold.rpt
+report_clock_skew > $build/reports/cts_skew.rpt
+report_design_area > $build/reports/cts_area.rpt
+write_summary $build/reports/cts_summary.rpt
+
+save_stage cts

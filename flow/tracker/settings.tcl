@@ -1,0 +1,27 @@
+# FLOORPLAN
+set core_utilization 0.52
+set core_aspect 2.0                 ;# height over width
+set core_margin 1.08                ;# four rows between core and die
+set macro_halo 2.0
+set tap_distance 25
+set estimate_pin_reach 29.0         ;# est_* pins from the west edge
+set delay_buffer_master fakeregfile_128x64
+set history_master fakeregfile_64x64
+
+# SCAN
+set scan_chains 4
+set scan_exclude {*sync*}          ;# synchronizer stages stay plain flops
+
+# PLACEMENT
+set place_density 0.62
+
+# CLOCK TREE
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_skew_limit 30
+set hold_margin 10                  ;# flat timing reads hold inside a block a few ps worse
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers M4-M6
+set routing_adjustment 0.25

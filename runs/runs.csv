@@ -1,0 +1,4 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,date_commit
+tracker-01,tracker,place,0.030,0.000,-0.001,,,4785.3,30893,2026-12-23 d0a4810-dirty
+tracker-02,tracker,route,0.022,0.000,0.008,0,0,4871.5,31720,2026-12-23 d0a4810-dirty
+tracker-03,tracker,route,0.015,0.000,0.007,0,0,4776.3,30784,2026-12-23 a9cae7b-dirty
