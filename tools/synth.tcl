@@ -23,9 +23,10 @@ if {[info exists ::env(MACRO_LIBS)]} {
 
 # CELL CHOICE
 # DFFHQx4 has no scan twin, and scan flops, clock gates and latches are placed by the flow, not here.
+# DFFASRHQN stays free for the synchronizers, the only flops with an asynchronous reset.
 set_dont_use {
   *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
-  DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
+  DFFHQx4_* DFFLQ* DHL* DLL*
   SDF* ICG*
 }
 
