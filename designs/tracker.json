@@ -46,6 +46,7 @@
       "rtl/core_reset.sv",
       "rtl/cpr_top.sv",
       "models/pll_model_pkg.sv",
+      "models/cpr_pll_model.sv",
       "tb/cpr_stimulus_pkg.sv",
       "tb/cpr_model_pkg.sv",
       "tb/cpr_ahb_master.sv",

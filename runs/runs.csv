@@ -2,3 +2,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,date_comm
 tracker-01,tracker,place,0.030,0.000,-0.001,,,4785.3,30893,2026-12-23 d0a4810-dirty
 tracker-02,tracker,route,0.022,0.000,0.008,0,0,4871.5,31720,2026-12-23 d0a4810-dirty
 tracker-03,tracker,route,0.015,0.000,0.007,0,0,4776.3,30784,2026-12-23 a9cae7b-dirty
+cpr_top-01,cpr_top,place,-0.734,-78.889,0.020,21134,,4192.0,31302,2026-12-23 cf6c234-dirty
+cpr_top-02,cpr_top,place,0.036,0.000,0.022,0,,3806.0,27077,2026-12-23 cf6c234-dirty

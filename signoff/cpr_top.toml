@@ -1,4 +1,4 @@
-include = "signoff/cpr_top.limits.toml"
+include = ["signoff/cpr_top.limits.toml", "signoff/cpr_top.sources.toml"]
 design = "designs/cpr_top.json"
 patience = 3
 
@@ -34,3 +34,14 @@ model = ["models/fakeregfile_128x64.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[rebuilt]]
+committed = "signoff/cpr_top.sources.toml"
+built = "build/cpr_top/power_sources.toml"

@@ -22,9 +22,6 @@ model = ["models/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
-[[macro]]
-name = "cpr_pll"
-model = ["models/cpr_pll_model.sv"]
 # Port budgets of the partition (doc/plan.rst, section "Partition port budgets").
 # The first entry that matches binds for each key, so the mode-wide "*" entries come last.
 [[timing.port]]
