@@ -5,6 +5,7 @@ LOGS    := $(BUILD)/logs
 
 include tools/tools.mk
 -include flow/cpr_top/rules.mk
+include ci.mk
 
 # SOURCES
 TRACKER_RTL ?= $(shell python3 -c 'import json; print(*json.load(open("designs/tracker.json"))["files"])')
