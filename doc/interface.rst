@@ -40,7 +40,8 @@ Clocks and resets
    * - ``core_ready``
      - out
      - High while the core domain is out of reset and the automatic apply
-       after that reset has completed. Registered on the core clock.
+       after that reset has completed. Registered on the core clock, so it
+       keeps its last value while ``PLL_CONTROL.hold`` stops that clock.
 
 The core clock ``clk_core`` is the PLL output. It runs at 1.0 GHz once the
 PLL has locked.
