@@ -5,6 +5,7 @@ LOGS    := $(BUILD)/logs
 
 include tools/tools.mk
 -include flow/cpr_top/rules.mk
+-include tests/rules.mk
 include ci.mk
 
 # SOURCES

@@ -14,6 +14,16 @@ ROUTER_VERSION = $(shell $(ROUTER) -version)
 SIMULATOR     := poppy
 SIM_RUN        = $(SIMULATOR) sim
 
+# $(1) folder holding files.f, $(2) bench top, $(3) plusargs, $(4) library files. Every run has a time
+# limit and a log size limit, because a bad run once wrote 40 GB of log.
+sim_check = timeout $(SIM_SECONDS) prlimit --fsize=$(SIM_LOG_BYTES) \
+              $(SIM_RUN) $(addprefix -v ,$(4)) -f $(1)/files.f --top $(2) --seed 1 --threads 1 $(3) \
+              > $(1)/sim.log 2>&1
+
+# $(1) bench top, $(2) plusargs and sources. A netlist runs as zero-delay logic, without the
+# cells' specify blocks.
+netlist_sim = $(SIM_RUN) -nospecify --threads 1 --seed 1 --top $(1) $(2)
+
 # EQUIVALENCE
 EQUIV         := eqcheck
 EQUIV_RUN      = $(EQUIV) --config
