@@ -81,7 +81,8 @@
       "+test=ahb",
       "+test=lock",
       "+test=resets",
-      "+test=idle"
+      "+test=idle",
+      "+test=drift"
     ],
     "timescale": "1ns/1ps"
   },

@@ -64,7 +64,8 @@
       "+test=ahb",
       "+test=lock",
       "+test=resets",
-      "+test=idle"
+      "+test=idle",
+      "+test=drift"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_tracker_0"

@@ -40,10 +40,19 @@ module cpr_pll (
   assign lock = (reset_n === 1'b1) && !pll_model_pkg::drop_lock && (lock_count >= LOCK_CYCLES);
 
   // SETTING RULE
+  // The rule is checked from the first reset on, because a gate-level start fills every register at
+  // random and the settings may move before anything has reset the PLL control.
   realtime last_change;
+  bit armed;
+
+  always @(reset_n) begin
+    if (reset_n === 1'b0) begin
+      armed = 1'b1;
+    end
+  end
 
   always @(setting) begin
-    if (reset_n === 1'b1) begin
+    if (armed && reset_n === 1'b1) begin
       pll_model_pkg::rule_violations++;
       $error("cpr_pll: setting changed to %h while reset_n is high", setting);
     end
@@ -51,7 +60,9 @@ module cpr_pll (
   end
 
   always @(posedge reset_n) begin
-    if ($realtime - last_change < SETTLE_TIME) begin
+    pll_model_pkg::releases++;
+    pll_model_pkg::released_setting = setting;
+    if (armed && $realtime - last_change < SETTLE_TIME) begin
       pll_model_pkg::rule_violations++;
       $error("cpr_pll: reset_n released %0.3f ns after a setting change", $realtime - last_change);
     end

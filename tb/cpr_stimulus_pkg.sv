@@ -56,6 +56,7 @@ package cpr_stimulus_pkg;
     real lane_offset [LANES];        // radians
     real common_phase;
     real phase_step_size;            // radians of random walk per symbol
+    real frequency_offset;           // radians per symbol, a steady laser offset
     real noise;                      // per component, in LSB
 
     // Subcarriers share the fibre, so the rotation and gain change slowly
@@ -71,6 +72,7 @@ package cpr_stimulus_pkg;
       random = new(seed);
       common_phase = 2.0 * PI * random.uniform();
       phase_step_size = 0.004;
+      frequency_offset = 0.0;
       noise = 1.2;
       base_angle = 0.5 * PI * random.uniform();
       base_spin = 2.0 * PI * random.uniform();
@@ -129,7 +131,7 @@ package cpr_stimulus_pkg;
       line.data = '0;
       sent = '0;
       for (int symbol = 0; symbol < 2; symbol++) begin
-        common_phase += phase_step_size * random.gaussian();
+        common_phase += frequency_offset + phase_step_size * random.gaussian();
         for (int i = 0; i < LANES; i++) begin
           pilot_symbol = (symbol == 0) && (block_cycle & 15) == 8;
           j = (block_cycle >> 4) & 3;

@@ -23,6 +23,7 @@ module cpr_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h4350_5231;
   localparam logic [19:0] PLL_SETTING_RESET = 20'h0_0A41;
+  localparam logic [19:0] PLL_SETTING_OTHER = ~PLL_SETTING_RESET;
 
   localparam int STATUS_APPLY_BUSY = 0;
   localparam int STATUS_CLEAR_BUSY = 1;
@@ -32,6 +33,9 @@ module cpr_tb;
   localparam int STATUS_LOCK_LOST  = 8;
 
   localparam int OUTPUT_LATENCY = DELAY_CYCLES + 4;
+
+  localparam int DRIFT_BLOCKS = 30;
+  localparam real DRIFT_TURNS = 3.0;
 
   // CLOCKS AND RESETS
 
@@ -131,6 +135,23 @@ module cpr_tb;
     .hresp     (ahb_hresp),
     .hrdata    (ahb_hrdata)
   );
+
+  // BUS RESET
+  // In every cycle after an edge that samples hresetn low the slave must be
+  // idle, ready and with OKAY, whatever response it was giving.
+
+  bit bus_reset_sampled = 0;
+  int bus_reset_faults = 0;
+
+  always @(posedge hclk) bus_reset_sampled <= (hresetn === 1'b0);
+
+  always @(negedge hclk) begin
+    if (armed && bus_reset_sampled && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+      bus_reset_faults++;
+      if (bus_reset_faults <= 3)
+        $display("FAILED [%0t] hreadyout %b hresp %b after hresetn was sampled low", $time, ahb_hreadyout, ahb_hresp);
+    end
+  end
 
   // RUN STATE
 
@@ -272,6 +293,7 @@ module cpr_tb;
   bit armed = 0;                   // first reset has acted
   cpr_config_t holding;
   cpr_config_t registers;
+  logic [19:0] pll_setting = PLL_SETTING_RESET;   // as programmed
 
   longint monitor_cycle = 0;
   int reset_edges = 0;
@@ -541,6 +563,13 @@ module cpr_tb;
         break;
       end
     end
+    check_pll_release();
+  endtask
+
+  task automatic check_pll_release();
+    if (pll_model_pkg::releases == 0) fail("PLL never left reset");
+    else if (pll_model_pkg::released_setting !== pll_setting)
+      fail($sformatf("PLL left reset with setting %h, PLL_SETTING is %h", pll_model_pkg::released_setting, pll_setting));
   endtask
 
   task automatic power_on();
@@ -553,6 +582,7 @@ module cpr_tb;
     rst_n = 1;
     holding = CONFIG_RESET;
     registers = CONFIG_RESET;
+    pll_setting = PLL_SETTING_RESET;
     wait_core_ready();
     armed = 1;
     @(posedge hclk);
@@ -590,7 +620,7 @@ module cpr_tb;
       if (matched >= 0) fail($sformatf("output differs from the plan's reading, matches %s", models[matched].name));
       else fail("output matches no model reading");
     end
-    errors += ahb.protocol_errors;
+    errors += ahb.protocol_errors + bus_reset_faults;
     finished = 1;
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -643,6 +673,7 @@ module cpr_tb;
     if (with_hresetn) hresetn = 1;
     holding = CONFIG_RESET;
     registers = CONFIG_RESET;
+    pll_setting = PLL_SETTING_RESET;
   endtask
 
   // Writes in the cycles right after rst_n rises get ERROR until the
@@ -822,6 +853,24 @@ module cpr_tb;
     finish_run();
   endtask
 
+  // LASER FREQUENCY OFFSET
+  // A steady offset turns the phase through several full turns, so the block
+  // angles cross every branch boundary of the partitions and the fusion.
+
+  task automatic run_drift();
+    add_plan_model();
+    power_on();
+    channel.frequency_offset = 2.0 * PI * DRIFT_TURNS / (DRIFT_BLOCKS * 128.0);
+    apply_idle(channel_config(3));
+    start_traffic();
+    run_blocks(DRIFT_BLOCKS);
+    check_all_valid(64, "with the frequency offset");
+    check_flags("with the frequency offset");
+    stop_traffic();
+    repeat (OUTPUT_LATENCY + 20) @(posedge clk_to_dm);
+    finish_run();
+  endtask
+
   // AHB-LITE
 
   task automatic run_ahb();
@@ -889,6 +938,25 @@ module cpr_tb;
     write_register(FLAGS_SLIP_ADDRESS, 32'hFF, 1);
     check_register(ID_ADDRESS, ID_VALUE);
 
+    // hresetn sampled at the end of the first ERROR cycle
+    fork
+      write_register(ID_ADDRESS, 32'h0, 1);
+      begin
+        do @(negedge hclk); while (!(ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0));
+        hresetn = 0;
+        @(posedge hclk);
+        @(posedge hclk);
+        hresetn <= 1;
+      end
+    join
+    if (!ahb.dropped) fail("ERROR response not cut by hresetn");
+    repeat (2) begin
+      @(negedge hclk);
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        fail($sformatf("slave not idle after hresetn: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+    end
+    check_register(ID_ADDRESS, ID_VALUE);
+
     // Core held in reset: core registers refuse, handshakes wait
     // STATUS.core_ready is left out here, because it is registered on the
     // core clock and that clock stops with the PLL.
@@ -900,7 +968,9 @@ module cpr_tb;
     check_register(FLAGS_SLIP_ADDRESS, 32'h0, 32'h0, 1);
     write_register(PLL_SETTING_ADDRESS, 32'hF_1234);
     check_register(PLL_SETTING_ADDRESS, 32'h000F_1234);
-    write_register(PLL_SETTING_ADDRESS, {12'h0, PLL_SETTING_RESET});
+    write_register(PLL_SETTING_ADDRESS, {12'h0, PLL_SETTING_OTHER});
+    check_register(PLL_SETTING_ADDRESS, {12'h0, PLL_SETTING_OTHER});
+    pll_setting = PLL_SETTING_OTHER;
     write_register(CONTROL_ADDRESS, 32'h2);
     write_register(CONTROL_ADDRESS, 32'h2, 1);
     write_register(CONTROL_ADDRESS, 32'h1);
@@ -1152,6 +1222,7 @@ module cpr_tb;
       "lock":     run_lock();
       "resets":   run_resets();
       "idle":     run_idle();
+      "drift":    run_drift();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run(0);

@@ -106,6 +106,14 @@ module cpr_xcheck_tb;
     end
   end
 
+  // WATCHDOG
+  // The sequence takes about 3 us. A run that hangs must not fill the disk.
+  initial begin
+    #10000;
+    $error("XCHECK FAIL: watchdog");
+    $finish;
+  end
+
   // SEQUENCE
 
   initial begin
