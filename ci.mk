@@ -4,7 +4,7 @@
 CI_OUT := build/signoff/ci
 
 ci::
-	$(MAKE) -j4 ci-function-tracker ci-function-top ci-partition ci-top-early
+	$(MAKE) -j4 ci-function-tracker ci-function-top ci-partition ci-top-early ci-own
 
 ci-function-tracker:
 	signoff run signoff/tracker.toml --only lock,design,bench,mutants,coverage -j 5 --out $(CI_OUT)/tracker-function
@@ -20,6 +20,9 @@ ci-partition: check-floorplan check-placed equiv ci-checks-fail
 ci-top-early:
 	$(MAKE) top-synth TRACKER_LIB=
 	signoff run signoff/cpr_top.toml --early build/cpr_top/synth/cpr_top.v --out $(CI_OUT)/top-early
+
+# Own checks of the RTL, each with its bad case.
+ci-own: latency xcheck latency-bad xcheck-bad vt-share-bad
 
 # PLACED DESIGN
 PLACED_CHECK := openroad -no_init -no_splash -exit scripts/check_placed.tcl
@@ -38,5 +41,5 @@ check-placed-bad: $(BUILD)/place.odb
 	sed -f tests/cases/placed_bad/damage.sed $(BUILD)/place.def > $(BUILD)/placed_bad.def
 	! CHECK_DEF=$(BUILD)/placed_bad.def $(PLACED_CHECK)
 
-.PHONY: ci-function-tracker ci-function-top ci-partition ci-top-early check-placed ci-checks-fail \
+.PHONY: ci-function-tracker ci-function-top ci-partition ci-top-early ci-own check-placed ci-checks-fail \
         check-floorplan-bad check-placed-bad
