@@ -130,6 +130,36 @@ picture: $(BUILD)/final.gds
 equiv: $(BUILD)/place.odb
 	$(call equiv_run,$(BUILD)/place.v,$(BUILD)/equiv,$(BUILD)/synth/stages,$(TRACKER_RTL))
 
+# SCAN SHIFT
+# The kit's cell models are RVT only, and the flavors differ in timing alone, so the netlist copy
+# takes every cell as its RVT twin.
+SCAN_DIR    := $(BUILD)/scan
+SCAN_BENCH  := tests/scan/tracker_shift_tb.sv
+CELL_MODELS  = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
+               $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+SRAM_MODELS := models/fakeregfile_128x64.v models/fakeregfile_64x64.v
+
+$(SCAN_DIR)/tracker.v: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_\(L\|SL\)\b/_ASAP7_75t_R/g' $(BUILD)/final.v > $@
+
+# $(1) netlist, $(2) log. The bench takes the chain lengths from the count of scan flops.
+scan_shift = $(call netlist_sim,tracker_shift_tb,+scan_flops=$$(grep -c '^ *SDFH' $(1)) \
+               $(SCAN_BENCH) $(1) $(SRAM_MODELS) $(CELL_MODELS)) > $(2) 2>&1
+
+scan-shift: $(SCAN_DIR)/tracker.v
+	@$(call scan_shift,$<,$(SCAN_DIR)/shift.log) || { tail -20 $(SCAN_DIR)/shift.log; exit 1; }
+	@grep -E '^(chain|scan shift)' $(SCAN_DIR)/shift.log
+
+# One SI tied to scan_en cuts its chain, which the shift must report.
+scan-shift-bad: $(SCAN_DIR)/tracker.v
+	sed -f tests/cases/scan_bad/damage.sed $< > $(SCAN_DIR)/tracker_bad.v
+	! $(call scan_shift,$(SCAN_DIR)/tracker_bad.v,$(SCAN_DIR)/shift_bad.log)
+	@grep -E '^(chain|scan shift)' $(SCAN_DIR)/shift_bad.log
+	@grep -q 'scan shift FAILED' $(SCAN_DIR)/shift_bad.log
+
+.PHONY: scan-shift scan-shift-bad
+
 early: $(BUILD)/place.odb
 	signoff run signoff/tracker.toml --early $(BUILD)/place.def
 

@@ -4,3 +4,5 @@ tracker-02,tracker,route,0.022,0.000,0.008,0,0,4871.5,31720,2026-12-23 d0a4810-d
 tracker-03,tracker,route,0.015,0.000,0.007,0,0,4776.3,30784,2026-12-23 a9cae7b-dirty
 cpr_top-01,cpr_top,place,-0.734,-78.889,0.020,21134,,4192.0,31302,2026-12-23 cf6c234-dirty
 cpr_top-02,cpr_top,place,0.036,0.000,0.022,0,,3806.0,27077,2026-12-23 cf6c234-dirty
+tracker-04,tracker,route,0.021,0.000,0.007,0,0,4826.7,31427,2026-12-23 38e1457-dirty
+cpr_top-03,cpr_top,route,0.031,0.000,0.005,0,2,4649.0,32054,2026-12-23 4952592-dirty

@@ -12,6 +12,9 @@ set estimate_reach 29.0
 set centre_reach 5.0
 set least_halo 1.0
 set top_layer M6
+set pin_layer M5
+set pin_track_offset 0.012          ;# M5 tracks of the platform
+set pin_track_pitch 0.048
 set chain_count 4
 set macro_rules {
   fakeregfile_128x64 {MY north}
@@ -122,6 +125,14 @@ foreach bterm [$block getBTerms] {
   }
   set box [[lindex $bpins 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  foreach shape [[lindex $bpins 0] getBoxes] {
+    set layer [[$shape getTechLayer] getName]
+    if {$layer ne $pin_layer} { fail "pin $name is on $layer, planned $pin_layer" }
+  }
+  set track_offset [expr {$x - [$die xMin] - round($pin_track_offset * $dbu)}]
+  if {$track_offset % round($pin_track_pitch * $dbu)} {
+    fail "pin $name at x = [um $x] um is off the $pin_layer track grid"
+  }
   set north [expr {[$box yMax] == [$die yMax]}]
   set south [expr {[$box yMin] == [$die yMin]}]
   switch -glob $name {
@@ -200,9 +211,12 @@ set scan_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} { dict set scan_flops [$inst getName] 0 }
 }
-if {$stage ne "floorplan"} {
+set enable_port [$block findBTerm scan_en]
+if {$stage ne "floorplan" && $enable_port eq "NULL"} {
+  fail "no port scan_en"
+} elseif {$stage ne "floorplan"} {
   set enable_loads {}
-  foreach entry [loads [[$block findBTerm scan_en] getNet]] {
+  foreach entry [loads [$enable_port getNet]] {
     lassign $entry load inverted
     if {[string match *ITerm* $load] && [[$load getMTerm] getName] eq "SE" && !$inverted} {
       lappend enable_loads [[$load getInst] getName]

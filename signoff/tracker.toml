@@ -57,3 +57,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by place after the first global placement"
+
+# Synthesis names the bits of these unpacked arrays by index ([3][9]) and the RTL reader numbers
+# them flat, so the register pairing of the RTL check misses them. The flow's equivalence run
+# (make equiv) proves the placed netlist equal to the RTL with them included.
+[[retimed]]
+registers = ["u_corrector.column_real*", "u_corrector.column_imag*", "u_interpolator.current_matrix*", "u_refiner.term_register*"]
+reason = "register names differ between synthesis and the RTL reader; proved equal by the flow's equivalence run"

@@ -17,7 +17,12 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM GRID
-# The SRAMs bring their supply on M4 strips, which the M5 straps cross.
+# The SRAMs bring their supply on M4 strips. Each draws about 5 mW, more than the two core strap
+# pairs across it carry within the drop limit, so the SRAM grid has M5 straps of its own at a tenth
+# of the core pitch. Its halo stays under the rows' cut of 2 um, where the core straps must still
+# reach the first rail.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeregfile_64x64} \
-  -halo {2.0 2.0 2.0 2.0}
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 0.54 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}

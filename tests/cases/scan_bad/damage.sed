@@ -1,0 +1,1 @@
+/\\u_refiner\.sym_out_valid\$_SDFF_PP0_ /,/;/s/\.SI([^)]*)/.SI(scan_en)/
