@@ -1,4 +1,6 @@
 name,figure,value
+tracker,bench_dd_loop_cycles,7
+tracker,bench_symbols_per_cycle,2
 tracker,cell_area_um2,4311.76
 tracker,core_area_um2,8901.79
 tracker,die_area_um2,9339.89
