@@ -7,6 +7,7 @@ include tools/tools.mk
 -include flow/cpr_top/rules.mk
 -include tests/rules.mk
 include ci.mk
+include signoff.mk
 
 # SOURCES
 TRACKER_RTL ?= $(shell python3 -c 'import json; print(*json.load(open("designs/tracker.json"))["files"])')

@@ -45,3 +45,10 @@ load_ff = 5
 [[rebuilt]]
 committed = "signoff/cpr_top.sources.toml"
 built = "build/cpr_top/power_sources.toml"
+
+# Scan flops are swapped in after the floorplan and stitched after the first placement.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by place after the first global placement"

@@ -44,6 +44,12 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 puts "die $die_width x $die_height um, partition $partition_width x $partition_height um"
 
+# SCAN FLOPS
+# The partition's swap serves the top as it is. The synchronizers use the asynchronous-reset flop, which has no scan
+# twin and stays plain, and the name pattern keeps any other synchronizer stage off the chains as well.
+set scan_exclude {*sync*}
+source flow/tracker/scan_swap.tcl
+
 # PARTITIONS
 # Lanes 0 to 3 stand in R0 and lanes 4 to 7 mirrored, so every estimate bus lands on the side of its fusion half.
 # An R0 copy starts on a multiple of 0.144 um, where the M3 and M5 tracks of the top meet those of the partition. A
@@ -105,15 +111,18 @@ foreach name {M1 M2 M3 M4 M5 M6 M7} {
     odb::dbObstruction_create $block $layer [dbu $window_right] [dbu $window_bottom] [dbu $right] [dbu $top]
 }
 
-# ROOT CLOCK MULTIPLEXER
+# ROOT CLOCK MULTIPLEXERS
 # The cells that take the PLL output are fixed just north of the keep-out, on the centre line, so that the trunk can
-# run east and west above the halo.
+# run east and west above the halo. The bus clock multiplexer stands beside them, so that scan_clk reaches both roots
+# at the same time in shift, where the two trees are balanced against each other.
 set root_y [expr {$core_margin + ceil(($top + 1.0 - $core_margin) / $row_height) * $row_height}]
 set root_x [expr {$die_width / 2}]
 set root_cells {}
-foreach term [[[$pll findITerm clk_out] getNet] getITerms] {
-    set inst [$term getInst]
-    if {$inst ne $pll && $inst ni $root_cells} { lappend root_cells $inst }
+foreach net [list [[$pll findITerm clk_out] getNet] [[$block findBTerm hclk] getNet]] {
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {$inst ne $pll && $inst ni $root_cells} { lappend root_cells $inst }
+    }
 }
 foreach inst $root_cells {
     set x [snap [expr {$root_x - [microns [[$inst getMaster] getWidth]] / 2}] $site_width]
@@ -183,7 +192,12 @@ set_io_pin_constraint -pin_names $east_chains -region bottom:[expr {$right + 35}
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 5 -min_distance 2 -min_distance_in_tracks
 
 # POWER GRID
+# The M5 straps stay out of the column above the PLL's pin window up to the partitions. A strap that ended there would
+# face the PLL's pin wires end on, closer than the spacing rule allows.
+set pin_column [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
+    [dbu $window_left] [dbu $top] [dbu $window_right] [dbu $partition_y]]
 source flow/cpr_top/pdn.tcl
+odb::dbObstruction_destroy $pin_column
 
 # SAVE
 write_db $results/floorplan.odb

@@ -5,15 +5,23 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 read_db $results/floorplan.odb
 source flow/cpr_top/libraries.tcl
 read_sdc constraints/cpr_top_func.sdc
+# Scan enable stays free in the flow, so that it gets a buffer tree and the shift paths get hold repair.
+unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
 
-# REPAIR
+# SCAN CHAINS
+source flow/cpr_top/scan_chains.tcl
+
+# PORT BUFFERS AND REPAIR
+# Every switching port gets a buffer of its own, the symbol ports in the strip above the partitions. Slew keeps a
+# margin, because sign-off extracts the long channel wires on M3 slower than the router's estimate.
 estimate_parasitics -placement
-repair_design
+buffer_ports -inputs -outputs
+repair_design -slew_margin 15
 repair_timing -setup -repair_tns 100
 
 # LEGALIZATION

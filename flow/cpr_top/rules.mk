@@ -10,15 +10,18 @@ TOP_RTL := rtl/cpr_pkg.sv rtl/cpr_tables_pkg.sv \
            rtl/cpr_pll.sv rtl/tracker.sv rtl/cpr_top.sv
 TOP_FUNC_SDC  := constraints/cpr_top_func.sdc
 TOP_SHIFT_SDC := constraints/cpr_top_shift.sdc
-TRACKER_LEF   ?= build/tracker/views/tracker.lef
-TRACKER_LIB   ?= build/tracker/views/tracker_ss.lib
-PLL_VIEWS     := views/cpr_pll.lef views/cpr_pll_ss.lib
+TRACKER_VIEWS ?= build/tracker/views
+TRACKER_LEF   := $(TRACKER_VIEWS)/tracker.lef
+TRACKER_LIB   := $(TRACKER_VIEWS)/tracker_ss.lib
+TRACKER_LIBS  := $(TRACKER_LIB) $(TRACKER_VIEWS)/tracker_ff.lib
+PLL_VIEWS     := views/cpr_pll.lef views/cpr_pll_ss.lib views/cpr_pll_ff.lib
 TOP_MACRO_LIBS = $(TRACKER_LIB) views/cpr_pll_ss.lib
 
 TOP_ENV = CPR_TOP_RESULTS=$(TOP_BUILD) CPR_TOP_NETLIST=$(TOP_BUILD)/synth/cpr_top.v \
-          TRACKER_LEF=$(TRACKER_LEF) TRACKER_LIB=$(TRACKER_LIB)
+          TRACKER_LEF=$(TRACKER_LEF) TRACKER_VIEWS=$(TRACKER_VIEWS)
 
-.PHONY: top-synth top-floorplan top-place top-picture top-early
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-finish top-picture top-final-picture top-early \
+        top-signoff top-spef top-flat-timing top-clock-targets top-flat-timing-without-spef top-clock-targets-tight
 
 # SYNTHESIS
 $(TOP_BUILD)/synth.stamp: .FORCE
@@ -33,10 +36,11 @@ $(TOP_BUILD)/synth/cpr_top.v: $(TOP_BUILD)/synth.stamp
 top-synth: $(TOP_BUILD)/synth/cpr_top.v
 
 # FLOORPLAN AND POWER GRID
-TOP_FLOORPLAN_SCRIPTS := flow/cpr_top/libraries.tcl flow/cpr_top/floorplan.tcl flow/cpr_top/pdn.tcl
+TOP_FLOORPLAN_SCRIPTS := flow/cpr_top/libraries.tcl flow/cpr_top/floorplan.tcl flow/cpr_top/pdn.tcl \
+                         flow/tracker/scan_swap.tcl
 
 $(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth/cpr_top.v .FORCE
-	$(call stamp,$< $(TOP_FUNC_SDC) $(TRACKER_LEF) $(TRACKER_LIB) $(PLL_VIEWS) $(TOP_FLOORPLAN_SCRIPTS),$(ROUTER_VERSION))
+	$(call stamp,$< $(TOP_FUNC_SDC) $(TRACKER_LEF) $(TRACKER_LIBS) $(PLL_VIEWS) $(TOP_FLOORPLAN_SCRIPTS),$(ROUTER_VERSION))
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.stamp
 	@rm -f $@ $(TOP_BUILD)/floorplan.def
@@ -45,7 +49,7 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.stamp
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 
 # PLACEMENT
-TOP_PLACE_SCRIPTS := flow/cpr_top/libraries.tcl flow/cpr_top/place.tcl
+TOP_PLACE_SCRIPTS := flow/cpr_top/libraries.tcl flow/cpr_top/place.tcl flow/cpr_top/scan_chains.tcl
 
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/floorplan.odb .FORCE
 	$(call stamp,$(TOP_BUILD)/floorplan.def $(TOP_FUNC_SDC) $(TOP_PLACE_SCRIPTS),$(ROUTER_VERSION))
@@ -57,6 +61,45 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.stamp
 
 top-place: $(TOP_BUILD)/place.odb
 
+# CLOCK TREE
+TOP_CTS_SCRIPTS := flow/cpr_top/libraries.tcl flow/cpr_top/cts.tcl
+
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.odb .FORCE
+	$(call stamp,$(TOP_BUILD)/place.def $(TOP_FUNC_SDC) $(TRACKER_LIBS) $(TOP_CTS_SCRIPTS),$(ROUTER_VERSION))
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
+	@rm -f $@ $(TOP_BUILD)/cts.def
+	$(TOP_ENV) $(ROUTER_RUN) -log $(TOP_LOGS)/cts.log flow/cpr_top/cts.tcl > /dev/null
+	@cat $(TOP_BUILD)/reports/cts_summary.rpt
+
+top-cts: $(TOP_BUILD)/cts.odb
+
+# ROUTING
+TOP_ROUTE_SCRIPTS := flow/cpr_top/libraries.tcl flow/cpr_top/route.tcl
+
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/cts.odb .FORCE
+	$(call stamp,$(TOP_BUILD)/cts.def $(TOP_FUNC_SDC) $(TOP_ROUTE_SCRIPTS),$(ROUTER_VERSION))
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
+	@rm -f $@ $(TOP_BUILD)/route.def
+	$(TOP_ENV) $(ROUTER_RUN) -log $(TOP_LOGS)/route.log flow/cpr_top/route.tcl > /dev/null
+	@cat $(TOP_BUILD)/reports/route_summary.rpt
+
+top-route: $(TOP_BUILD)/route.odb
+
+# FINAL DATABASE, NETLIST AND GDS
+# The partitions' layout comes from their own GDS, and the PLL stays a black box without one.
+TRACKER_GDS := build/tracker/final.gds
+
+$(TOP_BUILD)/finish.stamp: $(TOP_BUILD)/route.odb .FORCE
+	$(call stamp,$(TOP_BUILD)/route.def $(TRACKER_GDS) $(TRACKER_LEF) flow/cpr_top/finish.tcl scripts/merge_top_gds.py,$(ROUTER_VERSION))
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/finish.stamp
+	$(TOP_ENV) $(ROUTER_RUN) -log $(TOP_LOGS)/finish.log flow/cpr_top/finish.tcl > /dev/null
+	$(PYTHON_EXE) scripts/merge_top_gds.py $(TOP_BUILD)/final.def $@ cpr_top $(TRACKER_LEF) $(TRACKER_GDS) > $(TOP_LOGS)/merge_gds.log
+
+top-finish: $(TOP_BUILD)/final.gds
+
 # PICTURES AND EARLY CHECKS
 $(TOP_BUILD)/place.png: $(TOP_BUILD)/place.odb flow/cpr_top/picture.tcl
 	$(TOP_ENV) PICTURE_DEF=$(TOP_BUILD)/place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
@@ -66,3 +109,59 @@ top-picture: $(TOP_BUILD)/place.png
 
 top-early: $(TOP_BUILD)/place.odb
 	signoff run signoff/cpr_top.toml --early $(TOP_BUILD)/place.def
+
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.gds flow/cpr_top/final_picture.tcl
+	$(TOP_ENV) PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash -threads $(THREADS) flow/cpr_top/final_picture.tcl > $(TOP_LOGS)/final_picture.log 2>&1
+
+top-final-picture: $(TOP_BUILD)/final.png
+
+# SIGN-OFF OF TIMING AND LAYOUT
+# The rule decks run only once the rest passes, since they take most of a run at this size.
+TOP_SIGNOFF_NAME ?= final
+TOP_SIGNOFF_CHECKS ?= timing,layout
+
+top-signoff: $(TOP_BUILD)/final.gds
+	signoff run signoff/cpr_top.toml -j $(THREADS) --only $(TOP_SIGNOFF_CHECKS) --out build/signoff/top-$(TOP_SIGNOFF_NAME)
+
+# PARASITICS FOR FLAT TIMING
+# One extraction of the partition serves all eight copies. Its database is taken as it stands, since the partition's
+# own rules rebuild it.
+FLAT_DIR := $(TOP_BUILD)/flat
+
+$(FLAT_DIR)/cpr_top.spef: $(TOP_BUILD)/final.gds flow/cpr_top/spef.tcl
+	@mkdir -p $(@D)
+	SPEF_DB=$(TOP_BUILD)/final.odb SPEF_OUT=$@ $(ROUTER_RUN) -log $(TOP_LOGS)/spef.log flow/cpr_top/spef.tcl > /dev/null
+
+$(FLAT_DIR)/tracker.spef: build/tracker/final.odb flow/cpr_top/spef.tcl
+	@mkdir -p $(@D)
+	SPEF_DB=build/tracker/final.odb SPEF_OUT=$@ $(ROUTER_RUN) -log $(TOP_LOGS)/tracker_spef.log flow/cpr_top/spef.tcl > /dev/null
+
+top-spef: $(FLAT_DIR)/cpr_top.spef $(FLAT_DIR)/tracker.spef
+
+# FLAT TIMING AND CLOCK TARGETS
+FLAT_ENV = FLAT_TOP_NETLIST=$(TOP_BUILD)/final.v FLAT_PARTITION_NETLIST=build/tracker/final.v \
+           FLAT_TOP_SPEF=$(FLAT_DIR)/cpr_top.spef FLAT_PARTITION_SPEF=$(FLAT_DIR)/tracker.spef FLAT_REPORTS=$(FLAT_DIR)
+FLAT_LINES := '^(flat|clock|insertion|clk_to|FAIL)'
+
+# $(1) settings, $(2) script, $(3) log; the check's own exit status is kept.
+define flat_check
+	$(FLAT_ENV) $(1) $(ROUTER_RUN) -log $(TOP_LOGS)/$(3).log $(2) > /dev/null; status=$$?; \
+	  grep -E $(FLAT_LINES) $(TOP_LOGS)/$(3).log; exit $$status
+endef
+
+top-flat-timing: top-spef
+	$(call flat_check,FLAT_MODE=func FLAT_SDC=$(TOP_FUNC_SDC) FLAT_CORNERS="slow fast",scripts/flat_timing.tcl,flat_func)
+	$(call flat_check,FLAT_MODE=shift FLAT_SDC=$(TOP_SHIFT_SDC) FLAT_CORNERS="slow fast",scripts/flat_timing.tcl,flat_shift)
+
+# Forwarded clocks are judged with one corner loaded, because a session with two mixes their latencies.
+top-clock-targets: top-spef
+	$(call flat_check,FLAT_SDC=$(TOP_FUNC_SDC) FLAT_CORNERS=slow,scripts/clock_targets.tcl,clock_targets)
+
+# Each check must fail on a bad input: flat timing without the top's parasitics, and the clock targets against a limit
+# that the tree cannot meet.
+top-flat-timing-without-spef: top-spef
+	! ( $(call flat_check,FLAT_TOP_SPEF= FLAT_MODE=func FLAT_SDC=$(TOP_FUNC_SDC),scripts/flat_timing.tcl,flat_without_spef) )
+
+top-clock-targets-tight: top-spef
+	! ( $(call flat_check,FLAT_SDC=$(TOP_FUNC_SDC) FLAT_CORNERS=slow CLOCK_INSERTION_LIMIT_PS=300,scripts/clock_targets.tcl,clock_targets_tight) )
