@@ -2,10 +2,13 @@ include = ["signoff/cpr_top.limits.toml", "signoff/cpr_top.sources.toml"]
 design = "designs/cpr_top.json"
 patience = 3
 
+[vars]
+layout = "build/cpr_top"
+
 [files]
-synth = "build/cpr_top/synth/cpr_top.v"
-def = "build/cpr_top/final.def"
-gds = "build/cpr_top/final.gds"
+synth = "$layout/synth/cpr_top.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
