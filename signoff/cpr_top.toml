@@ -68,3 +68,28 @@ reason = "no register implements these read data bits, and the interface defines
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "AHB-Lite signals that the interface ignores, and write data bits that no register holds"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "subsystem reset pin, asserted asynchronously and released through a reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.apply_ack", "u_config.apply_request", "u_config.ready", "u_config.reload_pending", "u_core_reset.core_reset_n", "u_flags.clear_ack", "u_flags.clear_request", "u_flags.flags", "u_pll.lock"]
+reason = "apply and clear handshakes, core reset state, sticky flags and PLL lock, each a level into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.holding_window", "u_registers.holding_kp_shift", "u_registers.holding_ki_shift", "u_registers.holding_enable", "u_registers.holding_offset"]
+to = ["u_config.shadow_*"]
+reason = "the holding registers stay still from the apply request to its acknowledge, and the core loads its shadows only on the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_tracker_*.scan_in"]
+modes = ["func"]
+reason = "scan inputs of the partitions' chains; in function scan_en is 0, so no flop takes its scan input"

@@ -1,6 +1,6 @@
 TEST_BUILD := build/tests
 
-.PHONY: latency latency-bad xcheck xcheck-bad vt-share vt-share-bad
+.PHONY: latency latency-bad xcheck xcheck-bad vt-share vt-share-bad top-scan-shift top-scan-shift-bad
 
 # SIMULATION
 # Kit cells of the clock muxes come from the platform's models, read in place.
@@ -57,3 +57,44 @@ vt-share-bad:
 	! $(PYTHON_EXE) scripts/vt_share.py tests/cases/vt_share_bad/cpr_top.v tests/cases/vt_share_bad/tracker.v \
 	  > $(TEST_BUILD)/vt-share-bad.log
 	@grep 'VT SHARE FAIL' $(TEST_BUILD)/vt-share-bad.log
+
+# TOP SCAN SHIFT
+# The kit's cell models are RVT only, so both netlist copies take every cell as its RVT twin. The top
+# chains are traced in the intact netlist, and the bad case keeps those lengths.
+TOP_SCAN_DIR       := $(TEST_BUILD)/top_scan
+TOP_SCAN_NETLIST   := build/cpr_top/final.v
+TOP_SCAN_PARTITION := build/tracker/final.v
+TOP_SCAN_SOURCES   := models/pll_model_pkg.sv models/cpr_pll_model.sv \
+                      models/fakeregfile_128x64.v models/fakeregfile_64x64.v tests/scan/top_shift_tb.sv
+RVT_TWINS          := sed 's/_ASAP7_75t_\(L\|SL\)\b/_ASAP7_75t_R/g'
+
+$(TOP_SCAN_DIR)/cpr_top.v: $(TOP_SCAN_NETLIST)
+	@mkdir -p $(@D)
+	$(RVT_TWINS) $< > $@
+
+$(TOP_SCAN_DIR)/tracker.v: $(TOP_SCAN_PARTITION)
+	@mkdir -p $(@D)
+	$(RVT_TWINS) $< > $@
+
+$(TOP_SCAN_DIR)/chains.args: $(TOP_SCAN_NETLIST) tests/scan/chain_lengths.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) tests/scan/chain_lengths.py $< cpr_top 32 35 > $@
+
+# $(1) top netlist, $(2) log
+top_scan_shift = timeout $(SIM_SECONDS) prlimit --fsize=$(SIM_LOG_BYTES) \
+                   $(call netlist_sim,top_shift_tb,+partition_flops=$$(grep -c '^ *SDFH' $(TOP_SCAN_DIR)/tracker.v) \
+                   $$(cat $(TOP_SCAN_DIR)/chains.args) $(TOP_SCAN_SOURCES) $(1) $(TOP_SCAN_DIR)/tracker.v $(CELL_MODELS)) \
+                   > $(2) 2>&1
+
+TOP_SCAN_LINES := '^(chain|PLL|top scan shift)'
+
+top-scan-shift: $(TOP_SCAN_DIR)/cpr_top.v $(TOP_SCAN_DIR)/tracker.v $(TOP_SCAN_DIR)/chains.args
+	@$(call top_scan_shift,$<,$(TOP_SCAN_DIR)/shift.log) || { tail -20 $(TOP_SCAN_DIR)/shift.log; exit 1; }
+	@grep -E $(TOP_SCAN_LINES) $(TOP_SCAN_DIR)/shift.log
+
+# One SI tied to scan_en cuts a top chain, which the shift must report.
+top-scan-shift-bad: $(TOP_SCAN_DIR)/cpr_top.v $(TOP_SCAN_DIR)/tracker.v $(TOP_SCAN_DIR)/chains.args
+	sed -f tests/cases/top_scan_bad/damage.sed $< > $(TOP_SCAN_DIR)/cpr_top_bad.v
+	! $(call top_scan_shift,$(TOP_SCAN_DIR)/cpr_top_bad.v,$(TOP_SCAN_DIR)/shift_bad.log)
+	@grep -E $(TOP_SCAN_LINES) $(TOP_SCAN_DIR)/shift_bad.log
+	@grep -q 'top scan shift FAILED on 1 of 36 chains' $(TOP_SCAN_DIR)/shift_bad.log
