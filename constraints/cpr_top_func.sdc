@@ -56,12 +56,24 @@ set_output_delay {*}$bus_edge -max 900 $bus_out
 set_output_delay {*}$bus_edge -min 0 $bus_out
 
 # SCAN PORTS
+# Chain 32 holds the top's hclk flops, so its two ports take the bus budget. Every other chain is on clk_core.
+set core_chain_in {}
+set core_chain_out {}
+for {set chain 0} {$chain < 36} {incr chain} {
+    if {$chain == 32} continue
+    lappend core_chain_in "scan_in\[$chain\]"
+    lappend core_chain_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_edge -max 450 [get_ports $core_chain_in]
+set_input_delay {*}$core_edge -min 0 [get_ports $core_chain_in]
+set_output_delay {*}$core_edge -max 400 [get_ports $core_chain_out]
+set_output_delay {*}$core_edge -min 0 [get_ports $core_chain_out]
+set_input_delay {*}$bus_edge -max 1000 [get_ports {scan_in[32]}]
+set_input_delay {*}$bus_edge -min 0 [get_ports {scan_in[32]}]
+set_output_delay {*}$bus_edge -max 900 [get_ports {scan_out[32]}]
+set_output_delay {*}$bus_edge -min 0 [get_ports {scan_out[32]}]
 set scan_in [get_ports {scan_in[*]}]
 set scan_out [get_ports {scan_out[*]}]
-set_input_delay {*}$core_edge -max 450 $scan_in
-set_input_delay {*}$core_edge -min 0 $scan_in
-set_output_delay {*}$core_edge -max 400 $scan_out
-set_output_delay {*}$core_edge -min 0 $scan_out
 
 # The chains carry no data while scan_en is low. The shift mode times these ports.
 set_false_path -from $scan_in

@@ -4,6 +4,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 # DESIGN
 read_db $results/place.odb
 source flow/cpr_top/libraries.tcl
+set_mode func
 read_sdc constraints/cpr_top_func.sdc
 unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
@@ -260,10 +261,13 @@ foreach inst $own_cells {
 
 # REPAIR BEHIND THE TREE
 # The constraints are read again once the tree stands, so that the port budgets count from the tree's mean arrival.
+# The shift mode joins here, because in shift the crossings between the bus and core trees are hold paths, which the
+# functional constraints leave unchecked.
 set ::clock_tree_built 1
 read_sdc constraints/cpr_top_func.sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
+source flow/cpr_top/shift_mode.tcl
 estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin 10
 detailed_placement
@@ -279,7 +283,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 set summary [open $reports/cts_summary.rpt w]
 puts $summary [format "wns %.3f ns" [expr {[worst_slack -max] / 1000.0}]]
 puts $summary [format "tns %.3f ns" [expr {[total_negative_slack -max] / 1000.0}]]
-puts $summary [format "hold %.3f ns" [expr {[worst_slack -min] / 1000.0}]]
+puts $summary [format "hold %.3f ns" [expr {[worst_slack -min -scene fast] / 1000.0}]]
+puts $summary [format "shift hold %.3f ns" [expr {[worst_slack -min -scene shift_fast] / 1000.0}]]
 puts $summary [format "partition flops %.1f ps, top flops %.1f ps, neighbour outputs %.1f ps" \
     [partition_latency] [top_latency] [arrival [get_ports clk_to_eq] clk_to_eq]]
 close $summary

@@ -192,12 +192,23 @@ set_io_pin_constraint -pin_names $east_chains -region bottom:[expr {$right + 35}
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 5 -min_distance 2 -min_distance_in_tracks
 
 # POWER GRID
-# The M5 straps stay out of the column above the PLL's pin window up to the partitions. A strap that ended there would
-# face the PLL's pin wires end on, closer than the spacing rule allows.
-set pin_column [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
-    [dbu $window_left] [dbu $top] [dbu $window_right] [dbu $partition_y]]
+# Above the PLL's pin window the M5 straps start at the keep-out's north edge and stay 0.12 um clear of each pin's
+# track, and pdngen keeps the 0.072 um spacing of wide M5 on top of that. No strap end then faces a pin wire, and the
+# straps that would fall on a pin track are left out up to the partitions. With the whole column left free, the cells
+# at the clock root drew their current 15 um along the rails.
+set m5 [[ord::get_db_tech] findLayer M5]
+set pin_clearance 0.12
+set grid_keep_outs [list [odb::dbObstruction_create $block $m5 \
+    [dbu $window_left] [dbu $window_bottom] [dbu $window_right] [dbu $top]]]
+foreach term [$pll getITerms] {
+    if {[[$term getMTerm] getSigType] in {POWER GROUND}} continue
+    set box [$term getBBox]
+    lappend grid_keep_outs [odb::dbObstruction_create $block $m5 \
+        [expr {[$box xMin] - [dbu $pin_clearance]}] [dbu $top] \
+        [expr {[$box xMax] + [dbu $pin_clearance]}] [dbu $partition_y]]
+}
 source flow/cpr_top/pdn.tcl
-odb::dbObstruction_destroy $pin_column
+foreach obstruction $grid_keep_outs { odb::dbObstruction_destroy $obstruction }
 
 # SAVE
 write_db $results/floorplan.odb

@@ -33,17 +33,20 @@ define_pdn_grid -macro -cells tracker -name partitions -grid_over_boundary
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # PLL
-# Two AVDD and two AVSS straps on M9 cross the PLL's M8 supply bars. The core grid stops at the grid's 2 um margin.
+# Four AVDD and four AVSS straps on M9 cross the PLL's M8 supply bars, 3.6 um wide with 1.4 um between them. The
+# current of each bar runs along M9 from the bump to the bar, and with two straps of 1.6 um a net that part alone
+# dropped 2% of AVDD. The core grid stops at the grid's 2 um margin.
 define_pdn_grid -macro -instances {^u_pll$} -name pll -grid_over_boundary -halo 2
-add_pdn_stripe -grid pll -layer M9 -width 1.6 -pitch 20.0 -offset 6.0 -nets {AVDD AVSS}
+add_pdn_stripe -grid pll -layer M9 -width 3.6 -pitch 10.0 -offset 5.4 -nets {AVDD AVSS}
 add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
 
 # BUMPS
 # VDD and VSS bumps stand on a 20 um checkerboard, so each rail repeats every 40 um along x and y. Each bump is modelled
-# as the points where the M9 straps of its net pass under its 16 um pad, and the PLL's four bumps as one point on each
-# of its AVDD and AVSS straps. The points are written for the IR drop analysis of sign-off.
+# as the points where the M9 straps of its net pass under its 16 um pad. Each of the PLL's four bumps covers the two
+# straps of its net beneath it, so every AVDD and AVSS strap gets one point at its middle. The points are written for
+# the IR drop analysis of sign-off.
 set pad 16.0
 set bump_pitch 20.0
 set straps {}

@@ -4,10 +4,12 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 # DESIGN
 read_db $results/cts.odb
 source flow/cpr_top/libraries.tcl
+set_mode func
 set ::clock_tree_built 1
 read_sdc constraints/cpr_top_func.sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
+source flow/cpr_top/shift_mode.tcl
 source $platform/setRC.tcl
 
 # Signals stay on M2 to M7 (M1 for pin access only), because M8 and M9 carry the bump grid. The halves of the fusion
@@ -74,7 +76,8 @@ if {[file exists $reports/route_drc.rpt]} {
 set summary [open $reports/route_summary.rpt w]
 puts $summary [format "wns %.3f ns" [expr {[worst_slack -max] / 1000.0}]]
 puts $summary [format "tns %.3f ns" [expr {[total_negative_slack -max] / 1000.0}]]
-puts $summary [format "hold %.3f ns" [expr {[worst_slack -min] / 1000.0}]]
+puts $summary [format "hold %.3f ns" [expr {[worst_slack -min -scene fast] / 1000.0}]]
+puts $summary [format "shift hold %.3f ns" [expr {[worst_slack -min -scene shift_fast] / 1000.0}]]
 puts $summary [format "cells %d, %.0f um2" $cell_count $cell_area]
 puts $summary "router violations $violations"
 close $summary

@@ -20,8 +20,9 @@ TOP_MACRO_LIBS = $(TRACKER_LIB) views/cpr_pll_ss.lib
 TOP_ENV = CPR_TOP_RESULTS=$(TOP_BUILD) CPR_TOP_NETLIST=$(TOP_BUILD)/synth/cpr_top.v \
           TRACKER_LEF=$(TRACKER_LEF) TRACKER_VIEWS=$(TRACKER_VIEWS)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-finish top-picture top-final-picture top-early \
-        top-signoff top-spef top-flat-timing top-clock-targets top-flat-timing-without-spef top-clock-targets-tight
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-eco-signoff top-finish top-views top-picture \
+        top-final-picture top-early top-signoff top-spef top-flat-timing top-clock-targets top-flat-timing-without-spef \
+        top-clock-targets-tight
 
 # SYNTHESIS
 $(TOP_BUILD)/synth.stamp: .FORCE
@@ -62,10 +63,11 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.stamp
 top-place: $(TOP_BUILD)/place.odb
 
 # CLOCK TREE
-TOP_CTS_SCRIPTS := flow/cpr_top/libraries.tcl flow/cpr_top/cts.tcl
+# Hold is repaired in both modes from here on.
+TOP_CTS_SCRIPTS := flow/cpr_top/libraries.tcl flow/cpr_top/shift_mode.tcl flow/cpr_top/cts.tcl
 
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.odb .FORCE
-	$(call stamp,$(TOP_BUILD)/place.def $(TOP_FUNC_SDC) $(TRACKER_LIBS) $(TOP_CTS_SCRIPTS),$(ROUTER_VERSION))
+	$(call stamp,$(TOP_BUILD)/place.def $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TRACKER_LIBS) $(TOP_CTS_SCRIPTS),$(ROUTER_VERSION))
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
 	@rm -f $@ $(TOP_BUILD)/cts.def
@@ -75,10 +77,10 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
 top-cts: $(TOP_BUILD)/cts.odb
 
 # ROUTING
-TOP_ROUTE_SCRIPTS := flow/cpr_top/libraries.tcl flow/cpr_top/route.tcl
+TOP_ROUTE_SCRIPTS := flow/cpr_top/libraries.tcl flow/cpr_top/shift_mode.tcl flow/cpr_top/route.tcl
 
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/cts.odb .FORCE
-	$(call stamp,$(TOP_BUILD)/cts.def $(TOP_FUNC_SDC) $(TOP_ROUTE_SCRIPTS),$(ROUTER_VERSION))
+	$(call stamp,$(TOP_BUILD)/cts.def $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_ROUTE_SCRIPTS),$(ROUTER_VERSION))
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
 	@rm -f $@ $(TOP_BUILD)/route.def
@@ -87,18 +89,69 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
 
 top-route: $(TOP_BUILD)/route.odb
 
+# ECO ON THE ROUTED DATABASE
+# Hold in both modes and slew are judged again on the extracted routes, and only the nets of cells that the repair
+# adds, resizes or moves are routed again. The extraction runs in a session of its own.
+TOP_ECO_SCRIPTS := flow/cpr_top/libraries.tcl flow/cpr_top/shift_mode.tcl flow/cpr_top/eco.tcl
+TOP_ECO_SPEF    := $(TOP_BUILD)/eco/route.spef
+
+$(TOP_ECO_SPEF): $(TOP_BUILD)/route.odb flow/cpr_top/spef.tcl
+	@mkdir -p $(@D)
+	SPEF_DB=$< SPEF_OUT=$@ $(ROUTER_RUN) -log $(TOP_LOGS)/eco_spef.log flow/cpr_top/spef.tcl > /dev/null
+
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route.odb .FORCE
+	$(call stamp,$(TOP_BUILD)/route.def $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_ECO_SCRIPTS),$(ROUTER_VERSION))
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp $(TOP_ECO_SPEF)
+	@rm -f $@ $(TOP_BUILD)/eco.def
+	$(TOP_ENV) ECO_DB=$(TOP_BUILD)/route.odb ECO_SPEF=$(TOP_ECO_SPEF) \
+	  $(ROUTER_RUN) -log $(TOP_LOGS)/eco.log flow/cpr_top/eco.tcl > /dev/null
+	@cat $(TOP_BUILD)/reports/eco_summary.rpt
+
+top-eco: $(TOP_BUILD)/eco.odb
+
+# A further round starts from the final database and reads the parasitics of a sign-off run of it, named by
+# TOP_ECO_RUN. It replaces the ECO database, so that top-finish writes the final database and GDS again. A change to
+# the inputs of the stage above rebuilds the ECO database from the routed one, and the round must then be repeated.
+TOP_ECO_RUN ?= build/signoff/top-$(TOP_SIGNOFF_NAME)
+
+top-eco-signoff: $(TOP_BUILD)/final.gds
+	$(TOP_ENV) ECO_DB=$(TOP_BUILD)/final.odb ECO_SPEF=$(TOP_ECO_RUN)/parasitics/SS.spef \
+	  $(ROUTER_RUN) -log $(TOP_LOGS)/eco_signoff.log flow/cpr_top/eco.tcl > /dev/null
+	@cat $(TOP_BUILD)/reports/eco_summary.rpt
+
 # FINAL DATABASE, NETLIST AND GDS
 # The partitions' layout comes from their own GDS, and the PLL stays a black box without one.
 TRACKER_GDS := build/tracker/final.gds
 
-$(TOP_BUILD)/finish.stamp: $(TOP_BUILD)/route.odb .FORCE
-	$(call stamp,$(TOP_BUILD)/route.def $(TRACKER_GDS) $(TRACKER_LEF) flow/cpr_top/finish.tcl scripts/merge_top_gds.py,$(ROUTER_VERSION))
+$(TOP_BUILD)/finish.stamp: $(TOP_BUILD)/eco.odb .FORCE
+	$(call stamp,$(TOP_BUILD)/eco.def $(TRACKER_GDS) $(TRACKER_LEF) flow/cpr_top/finish.tcl scripts/merge_top_gds.py,$(ROUTER_VERSION))
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/finish.stamp
 	$(TOP_ENV) $(ROUTER_RUN) -log $(TOP_LOGS)/finish.log flow/cpr_top/finish.tcl > /dev/null
 	$(PYTHON_EXE) scripts/merge_top_gds.py $(TOP_BUILD)/final.def $@ cpr_top $(TRACKER_LEF) $(TRACKER_GDS) > $(TOP_LOGS)/merge_gds.log
 
 top-finish: $(TOP_BUILD)/final.gds
+
+# HAND-OFF VIEWS
+# Each corner is written in a session of its own, since with several loaded every model takes the slow clock-to-output.
+# The models are timed from a copy of the functional constraints without set_driving_cell, which would otherwise count
+# the port driver into every arc.
+TOP_HANDOFF := $(TOP_BUILD)/handoff
+
+$(TOP_BUILD)/views.stamp: $(TOP_BUILD)/final.gds .FORCE
+	$(call stamp,$(TOP_BUILD)/final.def $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) flow/cpr_top/views.tcl,$(ROUTER_VERSION))
+
+$(TOP_HANDOFF)/cpr_top.lef: $(TOP_BUILD)/views.stamp
+	@rm -rf $(@D) && mkdir -p $(@D)
+	cp $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_BUILD)/final.v $(@D)/
+	grep -v '^set_driving_cell' $(TOP_FUNC_SDC) > $(@D)/cpr_top_func_views.sdc
+	for corner in slow typical fast; do \
+	  $(TOP_ENV) VIEW_CORNER=$$corner VIEW_SDC=$(@D)/cpr_top_func_views.sdc \
+	    $(ROUTER_RUN) -log $(TOP_LOGS)/views_$$corner.log flow/cpr_top/views.tcl > /dev/null || exit 1; \
+	done
+
+top-views: $(TOP_HANDOFF)/cpr_top.lef
 
 # PICTURES AND EARLY CHECKS
 $(TOP_BUILD)/place.png: $(TOP_BUILD)/place.odb flow/cpr_top/picture.tcl

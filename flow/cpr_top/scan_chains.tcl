@@ -1,33 +1,31 @@
 set block [ord::get_db_block]
-set first_chain 32
-set chain_count 4
+
+# CLOCK ROOTS
+# The core multiplexer takes the PLL output and the bus multiplexer the hclk port.
+proc root_of_net {net} {
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal] && ![[[$term getInst] getMaster] isBlock]} { return [$term getInst] }
+    }
+    error "no clock root on [$net getName]"
+}
+set core_root [root_of_net [[[$block findInst u_pll] findITerm clk_out] getNet]]
+set bus_root [root_of_net [[$block findBTerm hclk] getNet]]
 
 # SCAN FLOPS BY CLOCK ROOT
-# In shift both root multiplexers pass scan_clk, but through trees that are balanced apart, so a chain that crossed
-# from the bus flops to the core flops would need hold repair that the functional constraints never ask for. Each chain
-# therefore stays behind one root.
+# In shift both root multiplexers pass scan_clk, but in function the two domains are asynchronous, and a chain that
+# crossed between them would leave a crossing that the port budgets cannot bound. Chain 32 holds the hclk flops and
+# chains 33 to 35 the clk_core flops, to match the scan port budgets of the functional constraints.
 set enable_net [[$block findBTerm scan_en] getNet]
-set domains {}
+set domains [dict create [$bus_root getName] {} [$core_root getName] {}]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     [$inst findITerm SE] connect $enable_net
     set root [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+    if {![dict exists $domains [$root getName]]} { error "[$inst getName] is clocked from [$root getName]" }
     lassign [$inst getLocation] x y
     dict lappend domains [$root getName] [list $inst $x $y]
 }
-
-# CHAINS PER DOMAIN
-# The smaller domain gets one chain and the larger one the rest.
-set sizes [lmap {root flops} $domains { list $root [llength $flops] }]
-set sizes [lsort -integer -index 1 $sizes]
-if {[llength $sizes] > $chain_count} { error "[llength $sizes] clock roots for $chain_count chains" }
-set plan {}
-set left $chain_count
-foreach entry [lrange $sizes 0 end-1] {
-    lappend plan [lindex $entry 0] 1
-    incr left -1
-}
-lappend plan [lindex $sizes end 0] $left
+set plan [list [$bus_root getName] 32 1 [$core_root getName] 33 3]
 
 proc connect_scan_input {inst net} {
     set iterm [$inst findITerm SI]
@@ -50,8 +48,7 @@ proc scan_output_net {inst} {
 # The flops of a domain are ordered along a snake of 6 um columns, up one column and down the next, and the snake is
 # cut into chains of equal count. A chain then takes no longer wire than its neighbours in the column need.
 set column_width [ord::microns_to_dbu 6.0]
-set chain $first_chain
-foreach {root strips} $plan {
+foreach {root chain strips} $plan {
     set ordered {}
     foreach entry [dict get $domains $root] {
         lassign $entry inst x y
