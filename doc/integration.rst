@@ -7,6 +7,16 @@ by mode. It contains eight placed copies of the partition ``tracker`` and the
 PLL ``cpr_pll`` as a black box whose views we wrote from the analog team's
 summary. The pins and registers are in the Interface document.
 
+Hand-off views
+--------------
+
+``make top-views`` writes them to ``build/cpr_top/handoff/`` from the final
+database: the GDS with the partitions merged, the LEF abstract, Liberty at
+SS, TT and FF (each written in a session of its own corner, from
+constraints without a driving cell), the final netlist, SPEF at each corner
+and the constraints of both modes. The partition's port budgets are in the
+plan, section Partition port budgets, and the PLL views are in ``views/``.
+
 Placement and pins
 ------------------
 
