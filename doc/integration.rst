@@ -10,8 +10,9 @@ summary. The pins and registers are in the Interface document.
 Hand-off views
 --------------
 
-``make top-views`` writes them to ``build/cpr_top/handoff/`` from the final
-database: the GDS with the partitions merged, the LEF abstract, Liberty at
+``make top-finish`` writes the GDS with the partitions merged to
+``build/cpr_top/final.gds``. ``make top-views`` writes the rest to
+``build/cpr_top/handoff/`` from the final database: the LEF abstract, Liberty at
 SS, TT and FF (each written in a session of its own corner, from
 constraints without a driving cell), the final netlist, SPEF at each corner
 and the constraints of both modes. The partition's port budgets are in the
