@@ -26,7 +26,7 @@ First round
      - One block timer frames every lane through equal pipelines. Fusion runs
        on a fixed schedule and never waits. Estimates carry their block index,
        and missing or mismatched ones are left out and flagged.
-     - ``gaps`` run; round-trip probe on every lane
+     - ``gaps`` run; round-trip probe on every lane (``make latency``)
    * - The pilot flag repeats every 16 cycles, so it cannot mark a block
        start. After a one-cycle gap the pilot at block cycle 40 was taken as
        the first pilot and correlated with the wrong sequence and sign.
@@ -75,12 +75,13 @@ First round
      - The PLL is held in reset while ``scan_mode`` is high, and the hold
        count restarts when it falls.
      - ``resets`` run with the PLL model's rule check; scan shift simulation
+       of the whole netlist (``make top-scan-shift``)
    * - Rotating every matrix at the top twice needed about 192 real
        multipliers, over 77,000 cells against 14,000.
      - high
      - Phase and polarization are separated in the partition. The top works
        on angles and phase-free matrices with adders.
-     - first synthesis of the top (cell count in runs/)
+     - first synthesis of the top: 24,820 cells (plan, section Sizes)
    * - With all partitions in R0 the estimate pins of partitions 3 and 4 lay
        over the PLL halo, and about 200 nets had to run sideways in a 12 um
        channel beside the exchange wires.
@@ -88,7 +89,8 @@ First round
      - Partitions 4 to 7 are mirrored. Estimate pins lie within 29 um of the
        west edge in R0. The channel above the halo is 12 um and the spine
        62 um.
-     - floorplan check script; global-route congestion of the top
+     - floorplan check script; global route of the top without overflow
+       (runs cpr_top-02 to cpr_top-06)
 
 The budgets check also found that the top's static IR drop stays within
 1.5% only with VDD bumps no more than about 45 um apart. The plan uses
@@ -123,8 +125,8 @@ Second round
        block's angle. The fusion engine unwraps each angle modulo 180 degrees
        against the common phase and negates the matrix when it shifts the
        angle by 180 degrees.
-     - ``workload`` run with a drifting laser phase, against the reference
-       model
+     - ``drift`` run (laser frequency offset of three turns), against the
+       reference model
    * - The corrector used the conjugate transpose, which does not invert a
        channel with gain or polarization-dependent loss. With a gain of 0.8
        the outer levels fell below the decision threshold.
