@@ -64,3 +64,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 2.0
+
+# Outline of the subsystem: eight partitions at 52% starting utilization, 10 um channels and the PLL spine
+[[goal]]
+figure = "die_area_um2"
+max = 130500

@@ -30,3 +30,8 @@ period_ns = 10.0
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 2.0
+
+# Outline of one partition: a 1:2 rectangle at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 9400
