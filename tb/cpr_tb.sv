@@ -719,8 +719,14 @@ module cpr_tb;
     run_blocks(22);
 
     count_valid = 1;
+    check_decisions = 1;
     run_blocks(24);
+    check_decisions = 0;
     count_valid = 0;
+    for (int i = 0; i < LANES; i++) begin
+      $display("NOTE %s lane %0d: %0d wrong decisions in steady traffic", test_name, i, decision_errors[i]);
+      if (decision_errors[i] != 0) fail($sformatf("lane %0d: %0d wrong decisions in steady traffic", i, decision_errors[i]));
+    end
     least = valid_count[0];
     for (int i = 1; i < LANES; i++) if (valid_count[i] < least) least = valid_count[i];
     $display("FIGURE symbols_per_cycle %0.3f", 2.0 * least / counted_cycles);
