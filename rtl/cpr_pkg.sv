@@ -1,7 +1,7 @@
 // Sizing parameters shared by the partition and the top.
 package cpr_pkg;
 
-  localparam int COEFF_WIDTH = 10;   // corrector coefficient, accepted 8 to 12
+  localparam int COEFF_WIDTH = 8;    // corrector coefficient, accepted 8 to 12
   localparam int COEFF_FRACTION = COEFF_WIDTH - 2;
 
   localparam int LANES = 8;
