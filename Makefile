@@ -1,4 +1,4 @@
-THREADS ?= 4
+THREADS ?= 8
 PYTHON_EXE ?= python3
 BUILD   := build/tracker
 LOGS    := $(BUILD)/logs
