@@ -22,7 +22,7 @@ TOP_ENV = CPR_TOP_RESULTS=$(TOP_BUILD) CPR_TOP_NETLIST=$(TOP_BUILD)/synth/cpr_to
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-eco-signoff top-finish top-views top-picture \
         top-final-picture top-early top-signoff top-spef top-flat-timing top-clock-targets top-flat-timing-without-spef \
-        top-clock-targets-tight
+        top-clock-targets-tight top-check-keepout top-check-keepout-bad
 
 # SYNTHESIS
 $(TOP_BUILD)/synth.stamp: .FORCE
@@ -218,3 +218,20 @@ top-flat-timing-without-spef: top-spef
 
 top-clock-targets-tight: top-spef
 	! ( $(call flat_check,FLAT_SDC=$(TOP_FUNC_SDC) FLAT_CORNERS=slow CLOCK_INSERTION_LIMIT_PS=300,scripts/clock_targets.tcl,clock_targets_tight) )
+
+# PLL KEEP-OUT
+KEEPOUT_CHECK := openroad -no_init -no_splash -exit scripts/check_keepout.tcl
+KEEPOUT_LINES := '^(keepout|KEEPOUT)'
+
+top-check-keepout: $(TOP_BUILD)/final.gds
+	CHECK_DEF=$(TOP_BUILD)/final.def TRACKER_LEF=$(TRACKER_LEF) $(KEEPOUT_CHECK) > $(TOP_LOGS)/keepout.log; status=$$?; \
+	  grep -E $(KEEPOUT_LINES) $(TOP_LOGS)/keepout.log; exit $$status
+
+# The check must name each of the three offences put into the damaged copy.
+top-check-keepout-bad: $(TOP_BUILD)/final.gds
+	$(PYTHON_EXE) tests/cases/keepout_bad/damage.py $(TOP_BUILD)/final.def $(TOP_BUILD)/keepout_bad.def views/cpr_pll.lef
+	! CHECK_DEF=$(TOP_BUILD)/keepout_bad.def TRACKER_LEF=$(TRACKER_LEF) $(KEEPOUT_CHECK) > $(TOP_LOGS)/keepout_bad.log
+	@grep -E $(KEEPOUT_LINES) $(TOP_LOGS)/keepout_bad.log
+	@grep -q '^keepout: cell u_pll_control\.lock_lost' $(TOP_LOGS)/keepout_bad.log
+	@grep -q '^keepout: wire of ref_clk on M5' $(TOP_LOGS)/keepout_bad.log
+	@grep -q '^keepout: wire of rst_n on M4' $(TOP_LOGS)/keepout_bad.log
