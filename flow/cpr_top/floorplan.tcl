@@ -21,7 +21,9 @@ proc snap {value step} { return [expr {floor($value / $step + 1e-6) * $step}] }
 
 # DIE
 # The row of partitions sets the width, and the spine under it the height. The spine holds the PLL 10 um above the
-# south edge (30 um tall), its 10 um halo and the 12 um channel up to the partitions.
+# south edge (30 um tall), its 10 um halo and the 18 um channel up to the partitions. The channel carries the
+# exchange between the fusion halves across the centre line, which overflowed global routing at 12 um and sent
+# about 30 nets up the channel between partitions 3 and 4 and across the port strip.
 set partitions [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "tracker"} continue
     set inst
@@ -31,7 +33,7 @@ set partition_height [microns [[[lindex $partitions 0] getMaster] getHeight]]
 set edge_margin 10.0
 set channel 10.0
 set strip 5.0
-set spine 62.0
+set spine 68.0
 set row_height 0.27
 set site_width 0.054
 set core_margin 1.08
