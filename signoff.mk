@@ -1,9 +1,7 @@
 # SIGN-OFF
 # Every level is built from its sources to GDS, judged by the sign-off command, and then held to
-# the targets that the command does not measure. The top's second ECO round reads the parasitics
-# that the sign-off command extracts from the first finished layout, because the router's own
-# extraction puts the long channel wires under the slew limit that sign-off finds them over. A failing step does not stop the others, and the
-# last step fails if any did.
+# the targets that the command does not measure. The command runs once for each level. A failing
+# step does not stop the others, and the last step fails if any did.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_LOG := $(SIGNOFF_OUT)/summary.txt
 
@@ -12,9 +10,6 @@ signoff::
 	@rm -f $(SIGNOFF_LOG)
 	$(MAKE) views finish
 	-signoff run signoff/tracker.toml -j 8 --out $(SIGNOFF_OUT)/tracker; echo "tracker sign-off: $$?" >> $(SIGNOFF_LOG)
-	$(MAKE) top-finish
-	signoff run signoff/cpr_top.toml -j 8 --only timing,layout --out $(SIGNOFF_OUT)/top-eco-parasitics || true
-	$(MAKE) top-eco-signoff TOP_ECO_RUN=$(SIGNOFF_OUT)/top-eco-parasitics
 	$(MAKE) top-finish top-views
 	-signoff run signoff/cpr_top.toml -j 8 --out $(SIGNOFF_OUT)/cpr_top; echo "cpr_top sign-off: $$?" >> $(SIGNOFF_LOG)
 	-for check in check-floorplan check-placed scan-shift top-scan-shift top-flat-timing top-clock-targets latency xcheck vt-share \

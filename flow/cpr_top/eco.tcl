@@ -16,10 +16,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.10
 
 # PARASITICS
-# The routed database is extracted in a session of its own, because extraction drops the router's patches from the
-# database in memory. ASAP7 has one set of extraction rules, so one SPEF serves both corners of both modes. A further
-# round on the final database reads the SPEF of sign-off instead, which gives the long channel wires about two thirds
-# more slew than the router's own extraction.
+# The routed DEF is extracted in a session of its own by the extractor that sign-off runs (flow/cpr_top/spef.tcl).
+# ASAP7 has one set of extraction rules, so one SPEF serves both corners of both modes.
 set reports $results/reports
 read_spef $::env(ECO_SPEF)
 
@@ -39,7 +37,7 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Slew keeps a margin of 10%, because sign-off extracts the long channel wires a little slower than the router does.
+# Slew keeps a margin of 10%, because the nets that the repair adds or moves are judged on estimated wires.
 # Hold is repaired only where some scene misses the margin, since the repair pads paths that already meet it.
 # Cells that the repair left as they were are locked through legalization, so only new and resized cells move.
 global_route -start_incremental

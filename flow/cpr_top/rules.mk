@@ -20,7 +20,7 @@ TOP_MACRO_LIBS = $(TRACKER_LIB) views/cpr_pll_ss.lib
 TOP_ENV = CPR_TOP_RESULTS=$(TOP_BUILD) CPR_TOP_NETLIST=$(TOP_BUILD)/synth/cpr_top.v \
           TRACKER_LEF=$(TRACKER_LEF) TRACKER_VIEWS=$(TRACKER_VIEWS)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-eco-signoff top-finish top-views top-picture \
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-finish top-views top-picture \
         top-final-picture top-early top-signoff top-spef top-flat-timing top-clock-targets top-flat-timing-without-spef \
         top-clock-targets-tight top-check-keepout top-check-keepout-bad
 
@@ -95,9 +95,14 @@ top-route: $(TOP_BUILD)/route.odb
 TOP_ECO_SCRIPTS := flow/cpr_top/libraries.tcl flow/cpr_top/shift_mode.tcl flow/cpr_top/eco.tcl
 TOP_ECO_SPEF    := $(TOP_BUILD)/eco/route.spef
 
+# Parasitics for the ECO, flat timing and hand-off come from the extractor that sign-off runs, read from the DEF,
+# because the router's own extraction gives the long coupled channel wires less slew (flow/cpr_top/spef.tcl).
+SPEF_RUN      = openroad -no_init -no_splash -threads $(THREADS) -exit flow/cpr_top/spef.tcl
+TOP_SPEF_LEFS = views/cpr_pll.lef $(TRACKER_LEF)
+
 $(TOP_ECO_SPEF): $(TOP_BUILD)/route.odb flow/cpr_top/spef.tcl
 	@mkdir -p $(@D)
-	SPEF_DB=$< SPEF_OUT=$@ $(ROUTER_RUN) -log $(TOP_LOGS)/eco_spef.log flow/cpr_top/spef.tcl > /dev/null
+	SPEF_DEF=$(TOP_BUILD)/route.def SPEF_LEFS="$(TOP_SPEF_LEFS)" SPEF_OUT=$@ $(SPEF_RUN) > $(TOP_LOGS)/eco_spef.log 2>&1
 
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route.odb .FORCE
 	$(call stamp,$(TOP_BUILD)/route.def $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_ECO_SCRIPTS),$(ROUTER_VERSION))
@@ -109,16 +114,6 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp $(TOP_ECO_SPEF)
 	@cat $(TOP_BUILD)/reports/eco_summary.rpt
 
 top-eco: $(TOP_BUILD)/eco.odb
-
-# A further round starts from the final database and reads the parasitics of a sign-off run of it, named by
-# TOP_ECO_RUN. It replaces the ECO database, so that top-finish writes the final database and GDS again. A change to
-# the inputs of the stage above rebuilds the ECO database from the routed one, and the round must then be repeated.
-TOP_ECO_RUN ?= build/signoff/top-$(TOP_SIGNOFF_NAME)
-
-top-eco-signoff: $(TOP_BUILD)/final.gds
-	$(TOP_ENV) ECO_DB=$(TOP_BUILD)/final.odb ECO_SPEF=$(TOP_ECO_RUN)/parasitics/SS.spef \
-	  $(ROUTER_RUN) -log $(TOP_LOGS)/eco_signoff.log flow/cpr_top/eco.tcl > /dev/null
-	@cat $(TOP_BUILD)/reports/eco_summary.rpt
 
 # FINAL DATABASE, NETLIST AND GDS
 # The partitions' layout comes from their own GDS, and the PLL stays a black box without one.
@@ -140,14 +135,16 @@ top-finish: $(TOP_BUILD)/final.gds
 TOP_HANDOFF := $(TOP_BUILD)/handoff
 
 $(TOP_BUILD)/views.stamp: $(TOP_BUILD)/final.gds .FORCE
-	$(call stamp,$(TOP_BUILD)/final.def $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) flow/cpr_top/views.tcl,$(ROUTER_VERSION))
+	$(call stamp,$(TOP_BUILD)/final.def $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) flow/cpr_top/views.tcl flow/cpr_top/spef.tcl,$(ROUTER_VERSION))
 
-$(TOP_HANDOFF)/cpr_top.lef: $(TOP_BUILD)/views.stamp
+# The models are timed on the same parasitics as the flat timing, which also go out as the hand-off SPEF. ASAP7 has one
+# set of extraction rules, so one file serves every corner.
+$(TOP_HANDOFF)/cpr_top.lef: $(TOP_BUILD)/views.stamp $(TOP_BUILD)/flat/cpr_top.spef
 	@rm -rf $(@D) && mkdir -p $(@D)
-	cp $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_BUILD)/final.v $(@D)/
+	cp $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_BUILD)/final.v $(TOP_BUILD)/flat/cpr_top.spef $(@D)/
 	grep -v '^set_driving_cell' $(TOP_FUNC_SDC) > $(@D)/cpr_top_func_views.sdc
 	for corner in slow typical fast; do \
-	  $(TOP_ENV) VIEW_CORNER=$$corner VIEW_SDC=$(@D)/cpr_top_func_views.sdc \
+	  $(TOP_ENV) VIEW_CORNER=$$corner VIEW_SDC=$(@D)/cpr_top_func_views.sdc VIEW_SPEF=$(@D)/cpr_top.spef \
 	    $(ROUTER_RUN) -log $(TOP_LOGS)/views_$$corner.log flow/cpr_top/views.tcl > /dev/null || exit 1; \
 	done
 
@@ -184,11 +181,11 @@ FLAT_DIR := $(TOP_BUILD)/flat
 
 $(FLAT_DIR)/cpr_top.spef: $(TOP_BUILD)/final.gds flow/cpr_top/spef.tcl
 	@mkdir -p $(@D)
-	SPEF_DB=$(TOP_BUILD)/final.odb SPEF_OUT=$@ $(ROUTER_RUN) -log $(TOP_LOGS)/spef.log flow/cpr_top/spef.tcl > /dev/null
+	SPEF_DEF=$(TOP_BUILD)/final.def SPEF_LEFS="$(TOP_SPEF_LEFS)" SPEF_OUT=$@ $(SPEF_RUN) > $(TOP_LOGS)/spef.log 2>&1
 
-$(FLAT_DIR)/tracker.spef: build/tracker/final.odb flow/cpr_top/spef.tcl
+$(FLAT_DIR)/tracker.spef: build/tracker/final.gds flow/cpr_top/spef.tcl
 	@mkdir -p $(@D)
-	SPEF_DB=build/tracker/final.odb SPEF_OUT=$@ $(ROUTER_RUN) -log $(TOP_LOGS)/tracker_spef.log flow/cpr_top/spef.tcl > /dev/null
+	SPEF_DEF=build/tracker/final.def SPEF_LEFS= SPEF_OUT=$@ $(SPEF_RUN) > $(TOP_LOGS)/tracker_spef.log 2>&1
 
 top-spef: $(FLAT_DIR)/cpr_top.spef $(FLAT_DIR)/tracker.spef
 

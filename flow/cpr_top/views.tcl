@@ -22,10 +22,7 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# ASAP7 has one set of extraction rules, so the three files hold the same values.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $handoff/cpr_top_$suffix.spef
-read_spef $handoff/cpr_top_$suffix.spef
+read_spef $::env(VIEW_SPEF)
 
 # VIEWS
 write_timing_model -corner $corner -library_name cpr_top_$suffix $handoff/cpr_top_$suffix.lib
