@@ -103,15 +103,28 @@ $(BUILD)/final.gds: $(BUILD)/finish.stamp
 
 finish: $(BUILD)/final.gds
 
+# PARASITICS
+# Parasitics come from the extractor that sign-off runs, read from the DEF, because the router's own extraction
+# gives long coupled wires less slew (scripts/extract_spef.tcl). ASAP7 has one set of rules for every corner.
+SPEF_RUN = openroad -no_init -no_splash -threads $(THREADS) -exit scripts/extract_spef.tcl
+
+$(BUILD)/views/tracker.spef: $(BUILD)/final.gds scripts/extract_spef.tcl
+	@mkdir -p $(@D)
+	SPEF_DEF=$(BUILD)/final.def SPEF_LEFS= SPEF_OUT=$@ $(SPEF_RUN) > $(LOGS)/spef.log 2>&1
+
 # ABSTRACT AND TIMING VIEWS
 VIEW_SCRIPTS := $(FLOW_COMMON) flow/tracker/views.tcl
 
 $(BUILD)/views.stamp: $(BUILD)/final.gds .FORCE
-	$(call stamp,$(BUILD)/final.def $(FUNC_SDC) $(VIEW_SCRIPTS),$(ROUTER_VERSION))
+	$(call stamp,$(BUILD)/final.def $(FUNC_SDC) $(VIEW_SCRIPTS) scripts/extract_spef.tcl,$(ROUTER_VERSION))
 
-$(BUILD)/views/tracker.lef: $(BUILD)/views.stamp
+# The models are timed from a copy of the functional constraints without set_driving_cell, which would otherwise count
+# the port driver into every arc and hide hold at the top. Each corner is written in a session of its own.
+$(BUILD)/views/tracker.lef: $(BUILD)/views.stamp $(BUILD)/views/tracker.spef
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(BUILD)/views/tracker_func_views.sdc
 	for corner in slow typical fast; do \
-	  $(STAGE_ENV) VIEW_CORNER=$$corner $(ROUTER_RUN) -log $(LOGS)/views_$$corner.log flow/tracker/views.tcl > /dev/null || exit 1; \
+	  $(STAGE_ENV) FUNC_SDC=$(BUILD)/views/tracker_func_views.sdc VIEW_CORNER=$$corner VIEW_SPEF=$(BUILD)/views/tracker.spef \
+	    $(ROUTER_RUN) -log $(LOGS)/views_$$corner.log flow/tracker/views.tcl > /dev/null || exit 1; \
 	done
 
 views: $(BUILD)/views/tracker.lef

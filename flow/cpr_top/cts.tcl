@@ -243,8 +243,10 @@ for {set pad 0} {$pad < 16} {incr pad} {
     set pad_step [expr {max(5.0, $gap - ([tree_delay clk_core $core_mux] - [tree_delay hclk $bus_mux]))}]
 }
 
-# Neighbour outputs aim at the middle of their 150 to 200 ps window.
-set neighbour_aim 175.0
+# Neighbour outputs must arrive within 150 to 200 ps at every edge, early and late, which spans about 22 ps. Routing
+# took the midpoint 5 to 8 ps below the placement estimate here, and a pad adds about 22 ps, so padding goes on until the
+# estimate reaches 170 ps.
+set neighbour_aim 182.0
 for {set pad 0} {$pad < 8} {incr pad} {
     set neighbour [arrival [get_ports clk_to_eq] clk_to_eq]
     puts [format "neighbour outputs %.1f ps" $neighbour]

@@ -95,12 +95,9 @@ top-route: $(TOP_BUILD)/route.odb
 TOP_ECO_SCRIPTS := flow/cpr_top/libraries.tcl flow/cpr_top/shift_mode.tcl flow/cpr_top/eco.tcl
 TOP_ECO_SPEF    := $(TOP_BUILD)/eco/route.spef
 
-# Parasitics for the ECO, flat timing and hand-off come from the extractor that sign-off runs, read from the DEF,
-# because the router's own extraction gives the long coupled channel wires less slew (flow/cpr_top/spef.tcl).
-SPEF_RUN      = openroad -no_init -no_splash -threads $(THREADS) -exit flow/cpr_top/spef.tcl
 TOP_SPEF_LEFS = views/cpr_pll.lef $(TRACKER_LEF)
 
-$(TOP_ECO_SPEF): $(TOP_BUILD)/route.odb flow/cpr_top/spef.tcl
+$(TOP_ECO_SPEF): $(TOP_BUILD)/route.odb scripts/extract_spef.tcl
 	@mkdir -p $(@D)
 	SPEF_DEF=$(TOP_BUILD)/route.def SPEF_LEFS="$(TOP_SPEF_LEFS)" SPEF_OUT=$@ $(SPEF_RUN) > $(TOP_LOGS)/eco_spef.log 2>&1
 
@@ -135,7 +132,7 @@ top-finish: $(TOP_BUILD)/final.gds
 TOP_HANDOFF := $(TOP_BUILD)/handoff
 
 $(TOP_BUILD)/views.stamp: $(TOP_BUILD)/final.gds .FORCE
-	$(call stamp,$(TOP_BUILD)/final.def $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) flow/cpr_top/views.tcl flow/cpr_top/spef.tcl,$(ROUTER_VERSION))
+	$(call stamp,$(TOP_BUILD)/final.def $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) flow/cpr_top/views.tcl scripts/extract_spef.tcl,$(ROUTER_VERSION))
 
 # The models are timed on the same parasitics as the flat timing, which also go out as the hand-off SPEF. ASAP7 has one
 # set of extraction rules, so one file serves every corner.
@@ -175,17 +172,16 @@ top-signoff: $(TOP_BUILD)/final.gds
 	signoff run signoff/cpr_top.toml -j $(THREADS) --only $(TOP_SIGNOFF_CHECKS) --out build/signoff/top-$(TOP_SIGNOFF_NAME)
 
 # PARASITICS FOR FLAT TIMING
-# One extraction of the partition serves all eight copies. Its database is taken as it stands, since the partition's
-# own rules rebuild it.
+# One extraction of the partition, the one its timing views read, serves all eight copies.
 FLAT_DIR := $(TOP_BUILD)/flat
 
-$(FLAT_DIR)/cpr_top.spef: $(TOP_BUILD)/final.gds flow/cpr_top/spef.tcl
+$(FLAT_DIR)/cpr_top.spef: $(TOP_BUILD)/final.gds scripts/extract_spef.tcl
 	@mkdir -p $(@D)
 	SPEF_DEF=$(TOP_BUILD)/final.def SPEF_LEFS="$(TOP_SPEF_LEFS)" SPEF_OUT=$@ $(SPEF_RUN) > $(TOP_LOGS)/spef.log 2>&1
 
-$(FLAT_DIR)/tracker.spef: build/tracker/final.gds flow/cpr_top/spef.tcl
+$(FLAT_DIR)/tracker.spef: build/tracker/views/tracker.spef
 	@mkdir -p $(@D)
-	SPEF_DEF=build/tracker/final.def SPEF_LEFS= SPEF_OUT=$@ $(SPEF_RUN) > $(TOP_LOGS)/tracker_spef.log 2>&1
+	cp $< $@
 
 top-spef: $(FLAT_DIR)/cpr_top.spef $(FLAT_DIR)/tracker.spef
 

@@ -2,11 +2,7 @@ source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
 load_stage final
 set corner $::env(VIEW_CORNER)
-
-# The model would count the input driver into every arc, which hides hold at the top, so the
-# ports are driven ideally here.
-set_drive 0 [all_inputs]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_spef $::env(VIEW_SPEF)
 
 # VIEWS
 file mkdir $build/views
