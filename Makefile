@@ -8,6 +8,7 @@ include tools/tools.mk
 -include tests/rules.mk
 include ci.mk
 include signoff.mk
+include handoff.mk
 
 # SOURCES
 TRACKER_RTL ?= $(shell python3 -c 'import json; print(*json.load(open("designs/tracker.json"))["files"])')

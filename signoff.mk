@@ -14,7 +14,8 @@ signoff::
 	-signoff run signoff/cpr_top.toml -j 8 --out $(SIGNOFF_OUT)/cpr_top; echo "cpr_top sign-off: $$?" >> $(SIGNOFF_LOG)
 	-for check in check-floorplan check-placed scan-shift top-scan-shift top-flat-timing top-clock-targets latency xcheck vt-share \
 	              check-floorplan-bad check-placed-bad scan-shift-bad top-scan-shift-bad top-flat-timing-without-spef \
-	              top-clock-targets-tight latency-bad xcheck-bad vt-share-bad top-check-keepout top-check-keepout-bad; do \
+	              top-clock-targets-tight latency-bad xcheck-bad vt-share-bad top-check-keepout top-check-keepout-bad \
+	              model-check model-check-bad; do \
 	  $(MAKE) $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; echo "$$check: $$?" >> $(SIGNOFF_LOG); \
 	done
 	@cat $(SIGNOFF_LOG)

@@ -156,3 +156,61 @@ Second round
        synchronized reset is active, including a transfer whose data phase it
        interrupts. The response logic stays on ``hresetn``.
      - ``resets`` run
+
+Closure round
+-------------
+
+The third round read what had been built: plan, interface, flow scripts,
+constraints, run records, sign-off excerpts and both layout pictures. Each
+finding below was then tested or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The partition synthesized to 29,523 cells at ``COEFF_WIDTH`` = 10,
+       23% over the planned 24,000, and the width that moves the size most
+       had not been measured.
+     - medium
+     - Synthesized at 8, 9 and 10 bits (27,829, 28,406 and 29,523 cells).
+       Every run passes at each width, so the width is 8. The plan's sizes
+       are the measured ones.
+     - run tracker-05; every testbench run at ``COEFF_WIDTH`` = 8
+   * - The workload run, credited with the corrector's inverse under gain
+       and polarization-dependent loss, compared outputs with the model but
+       never counted wrong decisions, so a scaling error shared by RTL and
+       model passed.
+     - medium
+     - The run slices every corrected symbol in steady traffic against the
+       transmitted one and fails on any wrong decision. Seen to fail with
+       the coefficient's fraction off by one in the package.
+     - ``workload`` run
+   * - The top's final layout needed a second ECO round on a sign-off run's
+       parasitics, because the router's extraction gave the channel wires
+       between partitions 3 and 4 about 195 ps of slew and sign-off 321 to
+       328 ps. Those were fusion exchange nets that could not cross the
+       centre line in the 12 um channel above the PLL halo.
+     - high
+     - The router's extraction spreads a wire's coupling along it, and the
+       extractor that sign-off runs puts it on the far node. The flow now
+       uses that extractor for its ECO, flat timing and hand-off SPEF. The
+       channel above the halo is 18 um, so the exchange no longer climbs.
+     - run cpr_top-07; ``make signoff`` runs sign-off once a level
+   * - The partition's Liberty views were written after an extraction that
+       the timer never read, and with the SDC's driving cell, so their
+       outputs were about 70 ps early and input setup about 45 ps long.
+     - high
+     - The views read the partition's SPEF and are written from the
+       constraints without ``set_driving_cell``.
+     - ``make model-check``
+   * - The README and plan said that the PLL halo carries no signal
+       routing on M1 to M7, but the PLL's own pin wires leave north on M5
+       through a window in the keep-out.
+     - low
+     - The plan, integration notes and README state the keep-out as built,
+       and a layout check verifies it on the routed top.
+     - ``make top-check-keepout`` and its bad case
