@@ -9,3 +9,5 @@ cpr_top-03,cpr_top,route,0.031,0.000,0.005,0,2,4649.0,32054,2026-12-23 4952592-d
 cpr_top-04,cpr_top,route,0.015,0.000,0.010,0,0,4810.0,34605,2026-12-23 f7ac216-dirty
 cpr_top-05,cpr_top,route,0.050,0.000,0.012,0,0,4935.0,35886,2026-12-23 c932aa5-dirty
 cpr_top-06,cpr_top,eco,0.017,0.000,0.012,0,0,4937.9,35909,2026-12-23 c932aa5-dirty
+tracker-05,tracker,route,0.021,0.000,0.010,1,0,4622.6,29994,2026-12-23 d14f39d
+cpr_top-07,cpr_top,eco,0.075,0.000,0.011,1,0,4893.0,35617,2026-12-23 dc986eb
