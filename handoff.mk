@@ -1,7 +1,26 @@
 HANDOFF := build/handoff
 comma := ,
 
-.PHONY: handoff model-check model-check-bad
+.PHONY: handoff handoff-sdc model-check model-check-bad
+
+# HAND-OFF CONSTRAINTS
+# The project's SDC sets its port budgets at the layout's mean clock arrival through a helper of the sign-off command,
+# which the chip team does not have. Each is read once on its level's final netlist and parasitics and written out
+# again with the register that the helper chose named in place.
+HANDOFF_SDC := build/handoff_sdc
+HANDOFF_SDC_RUN = $(ROUTER_RUN) -log $(HANDOFF_SDC)/$(1).log scripts/handoff_sdc.tcl > /dev/null
+
+$(HANDOFF_SDC)/cpr_top_%.sdc: constraints/cpr_top_%.sdc $(TOP_BUILD)/final.gds $(TOP_BUILD)/flat/cpr_top.spef $(TRACKER_LIB) scripts/handoff_sdc.tcl
+	@mkdir -p $(@D)
+	SDC_TOP=cpr_top SDC_NETLIST=$(TOP_BUILD)/final.v SDC_SPEF=$(TOP_BUILD)/flat/cpr_top.spef SDC_IN=$< SDC_OUT=$@ \
+	  SDC_LIBS="$(TRACKER_LIB) views/cpr_pll_ss.lib" $(call HANDOFF_SDC_RUN,cpr_top_$*)
+
+$(HANDOFF_SDC)/tracker_%.sdc: constraints/tracker_%.sdc $(BUILD)/final.gds $(BUILD)/views/tracker.spef scripts/handoff_sdc.tcl
+	@mkdir -p $(@D)
+	SDC_TOP=tracker SDC_NETLIST=$(BUILD)/final.v SDC_SPEF=$(BUILD)/views/tracker.spef SDC_IN=$< SDC_OUT=$@ \
+	  $(call HANDOFF_SDC_RUN,tracker_$*)
+
+handoff-sdc: $(foreach name,cpr_top_func cpr_top_shift tracker_func tracker_shift,$(HANDOFF_SDC)/$(name).sdc)
 
 # HAND-OFF COLLECTION
 # Each entry names the make target that writes a file, the file, its name in the collection, and the stamp or layout
@@ -14,8 +33,8 @@ HANDOFF_TOP = \
   $(foreach corner,ss tt ff,top-views,$(TOP_HANDOFF)/cpr_top_$(corner).lib,cpr_top/cpr_top_$(corner).lib,$(TOP_BUILD)/views.stamp) \
   $(foreach corner,ss tt ff,top-views,$(TOP_HANDOFF)/cpr_top.spef,cpr_top/cpr_top_$(corner).spef,$(TOP_BUILD)/views.stamp) \
   top-views,$(TOP_HANDOFF)/final.v,cpr_top/cpr_top.v,$(TOP_BUILD)/views.stamp \
-  top-views,$(TOP_HANDOFF)/cpr_top_func.sdc,cpr_top/cpr_top_func.sdc,$(TOP_BUILD)/views.stamp \
-  top-views,$(TOP_HANDOFF)/cpr_top_shift.sdc,cpr_top/cpr_top_shift.sdc,$(TOP_BUILD)/views.stamp
+  handoff-sdc,$(HANDOFF_SDC)/cpr_top_func.sdc,cpr_top/cpr_top_func.sdc,$(TOP_BUILD)/finish.stamp \
+  handoff-sdc,$(HANDOFF_SDC)/cpr_top_shift.sdc,cpr_top/cpr_top_shift.sdc,$(TOP_BUILD)/finish.stamp
 
 HANDOFF_TRACKER = \
   finish,$(BUILD)/final.gds,tracker/tracker.gds,$(BUILD)/finish.stamp \
@@ -23,8 +42,8 @@ HANDOFF_TRACKER = \
   $(foreach corner,ss tt ff,views,$(BUILD)/views/tracker_$(corner).lib,tracker/tracker_$(corner).lib,$(BUILD)/views.stamp) \
   $(foreach corner,ss tt ff,views,$(BUILD)/views/tracker.spef,tracker/tracker_$(corner).spef,$(BUILD)/final.gds) \
   finish,$(BUILD)/final.v,tracker/tracker.v,$(BUILD)/finish.stamp \
-  source,$(FUNC_SDC),tracker/tracker_func.sdc,- \
-  $(if $(wildcard constraints/tracker_shift.sdc),source$(comma)constraints/tracker_shift.sdc$(comma)tracker/tracker_shift.sdc$(comma)-)
+  handoff-sdc,$(HANDOFF_SDC)/tracker_func.sdc,tracker/tracker_func.sdc,$(BUILD)/finish.stamp \
+  handoff-sdc,$(HANDOFF_SDC)/tracker_shift.sdc,tracker/tracker_shift.sdc,$(BUILD)/finish.stamp
 
 HANDOFF_PLL = \
   $(foreach file,views/cpr_pll.lef views/cpr_pll_ss.lib views/cpr_pll_tt.lib views/cpr_pll_ff.lib \
@@ -38,7 +57,7 @@ HANDOFF_FILES = $(HANDOFF_TOP) $(HANDOFF_TRACKER) $(HANDOFF_PLL)
 HANDOFF_STAMPS := top-finish,$(TOP_BUILD)/finish.stamp top-views,$(TOP_BUILD)/views.stamp \
                   finish,$(BUILD)/finish.stamp views,$(BUILD)/views.stamp
 
-handoff:
+handoff: handoff-sdc
 	@status=0; \
 	for entry in $(HANDOFF_FILES); do \
 	  set -- $$(echo $$entry | tr , ' '); \
