@@ -1,63 +1,231 @@
 Integration notes
 =================
 
-``cpr_top`` is delivered as one hard macro with its GDS, LEF abstract,
-Liberty views at SS, TT and FF, the final netlist, SPEF and the constraints
-by mode. It contains eight placed copies of the partition ``tracker`` and the
-PLL ``cpr_pll`` as a black box whose views we wrote from the analog team's
-summary. The pins and registers are in the Interface document.
-
-Hand-off views
---------------
-
-``make top-finish`` writes the GDS with the partitions merged to
-``build/cpr_top/final.gds``. ``make top-views`` writes the rest to
-``build/cpr_top/handoff/`` from the final database: the LEF abstract, Liberty at
-SS, TT and FF (each written in a session of its own corner, from
-constraints without a driving cell), the final netlist, SPEF at each corner
-and the constraints of both modes. The partition's port budgets are in the
-plan, section Partition port budgets, and the PLL views are in ``views/``.
+``cpr_top`` is delivered as one hard macro for the chip. It contains eight
+placed copies of the partition ``tracker``, the fusion logic, the AHB-Lite
+register slave, the clock roots and the PLL ``cpr_pll``. The PLL is a
+black-box cell in our GDS, and the analog team's layout replaces it. Its
+views (LEF, Liberty, behavioural model) were written from the analog team's
+summary. The pins and registers are described in the Interface document.
 
 Placement and pins
 ------------------
 
-- The symbol buses lie on the north edge, each lane above its own partition,
-  so the equalizer and demapper connect straight down.
-- ``clk_to_eq``, ``clk_to_dm`` and ``core_ready`` leave the north edge in the
-  channel between partitions 3 and 4.
-- AHB-Lite, ``hclk``, ``hresetn``, ``ref_clk``, ``rst_n``, ``pll_lock`` and
-  the scan pins lie on the south edge.
-- Signals use M1 to M7. M8 and M9 carry power and may be used above the
-  macro only for the chip's own power mesh.
+The macro is placed in R0, with its north edge facing the equalizer and the
+demapper. Its LEF gives no symmetry. The plan derives the outline (section
+Floorplan), and the LEF abstract gives the exact size of each build. The
+partitions stand in a row along the north half, lane 0 at the west end, and
+the PLL sits on the centre line 10 um above the south edge.
 
-Clocks
-------
+Every signal pin is on M5, on the north or the south edge:
 
-The PLL output is the root of ``clk_core``. It passes a clock multiplexer
-north of the PLL keep-out, which selects ``scan_clk`` in test. The forwarded
-clocks ``clk_to_eq`` and ``clk_to_dm`` are taken from that root and reach
-their pins 150 to 200 ps after the PLL output pin, so the neighbours budget
-their trees against the same source. ``hclk`` is asynchronous to
-``clk_core`` and has its own multiplexer for test.
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Position
+   * - ``sym_in_*``, ``sym_out_*`` of lane p
+     - north
+     - above partition p
+   * - ``clk_to_eq``, ``clk_to_dm``, ``core_ready``
+     - north
+     - in the channel between partitions 3 and 4
+   * - ``scan_in``, ``scan_out`` 0 to 15
+     - south
+     - west end
+   * - ``ahb_*``, ``hclk``, ``hresetn``
+     - south
+     - within 100 um west of the PLL keep-out
+   * - ``ref_clk``, ``rst_n``, ``pll_lock``, ``scan_clk``, ``scan_mode``,
+       ``scan_en``
+     - south
+     - within 30 um east of the PLL keep-out
+   * - ``scan_in``, ``scan_out`` 16 to 35
+     - south
+     - east of those, to the east end
+
+The macro routes its signals on M1 to M7. M8 and M9 carry power, and the
+chip may use them above the macro only for its own power mesh.
+
+PLL keep-out
+------------
+
+The PLL (45 x 30 um) has a 10 um halo on every side, which reaches the
+south edge of the macro. On M1 to M7 the only wires in the PLL and its
+halo are the PLL's own pin connections, which leave its north-edge pins
+straight north on M5 inside the pin window (the outer pins with 0.5 um to
+spare). No cell, via or other net is placed there, by us or by the chip.
+Only supply straps on M8 and M9 and their V8 vias cross the keep-out. Above
+the PLL these are AVDD and AVSS alone, and the chip's mesh must stop short
+of that area as our VDD straps do. ``make top-check-keepout`` checks the
+routed layout against this rule.
 
 Power
 -----
 
-VDD and VSS come from the chip's bump array on M9 at a pitch of 40 um or
-less for each rail. AVDD and AVSS are a separate 0.7 V supply for the PLL,
-from four dedicated bumps directly above it (two each). The VDD straps on M8
-and M9 stop short of that area. The static drop budget is 2% in all, shared
-as 0.5% inside a partition and 1.5% at the top.
+VDD and VSS come from M9 bumps on a 20 um checkerboard, so each rail
+repeats every 40 um in x and y. The grid expects a bump centre at every
+point (20i, 20j) um from the macro's origin (i, j from 1), VDD where i + j
+is even and VSS where it is odd. The VDD and VSS pins are our M9 straps,
+which come in pairs every 8 um, so two straps of each net pass under every
+16 um pad. The static drop budget is 2% in all, 0.5% inside a partition and
+1.5% at the top.
 
-Bring-up
---------
+AVDD and AVSS are a separate 0.7 V supply for the PLL alone, from four
+dedicated bumps directly above it (two a net). Their pins are four M9
+straps a net over the PLL. The PLL draws 6 mW, as its Liberty states.
+Sign-off adds the 6 mW of the limits to it, so the AVDD drop is judged at
+12 mW.
 
-1. Hold ``rst_n`` low for at least 8 ns with ``ref_clk`` and ``hclk``
-   running, ``scan_mode`` and ``scan_en`` low.
-2. Release ``rst_n``. The PLL leaves reset 16 ``hclk`` cycles later and
-   locks. The core domain leaves reset, applies the register file by itself
-   and raises ``core_ready``.
-3. Program offsets, lane enables, gains and the window, then write
-   ``CONTROL.apply`` and wait for ``STATUS.apply_busy`` to fall. With the
-   symbol inputs idle the apply is taken at once.
-4. Start the equalizer's lanes together at a block start.
+On the workload, at the typical corner, the subsystem draws ``<power>`` mW
+(run ``<run>``).
+
+Clocks
+------
+
+``clk_core`` (1.0 GHz) starts at the PLL's output pin and passes a clock
+multiplexer north of the keep-out, which selects ``scan_clk`` in test.
+``hclk`` is asynchronous to it and has its own multiplexer.
+
+``clk_to_eq`` and ``clk_to_dm`` are divide-by-1 copies of ``clk_core``,
+taken at the root and carried up the channel between partitions 3 and 4.
+Their trees are given 150 to 200 ps from the PLL's output pin at SS, and
+``make top-clock-targets`` checks that window. In shift they carry
+``scan_clk``. Our registers see ``clk_core`` 316 to 433 ps after the same
+pin (run cpr_top-06).
+
+The neighbours time the symbol lanes against these clocks. Our constraints
+give them, counted from the mean clock arrival at our registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Delay outside the macro, max / min (ps)
+   * - ``sym_in_*``
+     - 450 / 0 (input delay)
+   * - ``sym_out_*``, ``core_ready``
+     - 400 / 0 (output delay)
+   * - ``ahb_*`` inputs, ``hresetn``, on ``hclk``
+     - 1000 / 0 (input delay)
+   * - ``ahb_*`` outputs, on ``hclk``
+     - 900 / 0 (output delay)
+
+Reset and ``core_ready``
+------------------------
+
+Resets are applied in this order:
+
+1. ``rst_n`` is held low for at least 8 ns with ``ref_clk`` and ``hclk``
+   running, and ``scan_mode`` and ``scan_en`` low. ``hresetn`` resets only
+   the AHB-Lite interface and needs at least two ``hclk`` edges while low.
+2. After ``rst_n`` rises, the PLL leaves reset 16 ``hclk`` cycles after the
+   synchronized release (and after ``PLL_CONTROL.hold`` is cleared and
+   ``scan_mode`` has fallen), and locks.
+3. The core domain leaves reset once the PLL has locked, applies the
+   register file by itself and raises ``core_ready``.
+4. Software programs the register file and writes ``CONTROL.apply``.
+
+The equalizer must keep ``sym_in_valid`` low while ``core_ready`` is low.
+After ``core_ready`` rises, the first valid run starts at block cycle 0 of a
+new grid, in the same cycle on every enabled lane. A loss of lock resets
+the core domain, which applies again by itself, and the lanes restart the
+same way once ``core_ready`` is high again. ``core_ready`` is registered
+on the core clock and holds its last value while ``PLL_CONTROL.hold`` stops
+that clock. Software therefore stops the lanes before it sets ``hold``, and
+``STATUS.core_in_reset`` shows the state meanwhile.
+
+Partition budgets
+-----------------
+
+The partition is timed alone against budgets at its pins. They and their
+derivation are in the plan, section Partition port budgets. The flat
+timing of both levels checks them.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views into ``build/handoff`` from the
+signed-off databases, without rebuilding anything:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Contents
+   * - ``cpr_top/``
+     - merged GDS (the PLL a cell without layout), LEF abstract, Liberty at
+       SS, TT and FF, gate netlist, SPEF at each corner, SDC for ``func``
+       and ``shift``
+   * - ``tracker/``
+     - GDS, LEF abstract, Liberty and SPEF at SS, TT and FF, gate netlist,
+       SDC for ``func`` and ``shift``
+   * - ``pll/``
+     - LEF, Liberty at SS, TT and FF, behavioural model and its package
+
+The SDC of each level and mode is the project's, read once on the final
+netlist and parasitics and written out again. The project's SDC places its
+port budgets at the mean clock arrival of the layout through a helper of
+the sign-off command, and the copy names the register that was chosen
+(``-reference_pin``), so it needs no helper.
+
+Each level has one SPEF, which goes out under the name of every corner,
+because ASAP7 has one set of extraction rules. It comes from the extractor
+that sign-off runs, and the flat timing and the top's Liberty model are
+timed on the same files. ``MANIFEST.txt`` lists each file with its size,
+SHA-256, the make target that wrote it and the commit. The target fails if
+a file is missing, or if a stage's stamp shows that its inputs have changed
+since the file was written.
+
+Every view is rebuilt from the repository with these targets, in order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Writes
+   * - ``make signoff``
+     - both levels from the RTL to GDS, the top's views, sign-off of both
+       levels and the project's own checks
+   * - ``make top-spef``
+     - both levels' parasitics, for flat timing and the hand-off
+   * - ``make model-check``
+     - the Liberty models against flat timing, arc by arc
+   * - ``make handoff``
+     - the collection and its manifest
+
+The single stages are ``make views`` (the partition to its views),
+``make top-finish`` and ``make top-views``.
+
+The Liberty models are compared with flat timing at SS by
+``make model-check``, for a setup and a clock-to-output arc of each level
+and for the latency of ``clk_to_eq``. A figure more than 5 ps from flat
+timing fails, as does an arc that the model lacks.
+
+Estimates
+---------
+
+The SRAMs of the partition have typical views only. At SS and FF they take
+twice the cells' derate (10%). These figures rest on those views and are
+estimates:
+
+- slack on every path into or out of an SRAM, at both levels
+- the partition's Liberty arcs that include such paths
+- the power of the partition and of the subsystem
+- the static drop on VDD and VSS
+
+The PLL's power is what its Liberty states, so the AVDD and AVSS drop is an
+estimate as well.
+
+Known limits
+------------
+
+- The subsystem's Liberty model has arcs for the ``hclk`` pins only. The
+  core clock starts inside the macro at the PLL, so the symbol lanes,
+  ``core_ready`` and the forwarded clocks have no arcs. They are timed with
+  the budgets and latencies above.
+- The decision-directed loop can stay off lock after a lasting phase step of
+  60 degrees or more (plan, section Known limits).
+- The rule deck was run on a sample of the die's windows, as the sign-off
+  command does at this size.

@@ -1,19 +1,19 @@
 name,figure,value
 cpr_top,bench_dd_loop_cycles,7
 cpr_top,bench_symbols_per_cycle,2
-cpr_top,cell_area_um2,4937.87
-cpr_top,core_area_um2,128027
-cpr_top,die_area_um2,129838
+cpr_top,cell_area_um2,4893.4
+cpr_top,core_area_um2,1.2709e+05
+cpr_top,die_area_um2,1.2888e+05
 cpr_top,excepted_endpoints,667
 cpr_top,exceptions,16
-cpr_top,hold_slack_ns,0.011377
+cpr_top,hold_slack_ns,0.009953
 cpr_top,max_delays_ns,1
 cpr_top,period_ns,6.4
-cpr_top,power_mw,227.561
-cpr_top,setup_slack_ns,0.028443
-cpr_top,synth_cells,24825
+cpr_top,power_mw,222.82
+cpr_top,setup_slack_ns,0.07521
+cpr_top,synth_cells,24877
 cpr_top,timed_endpoints,25117
-cpr_top,wire_length_um,465272
+cpr_top,wire_length_um,4.2584e+05
 tracker,bench_dd_loop_cycles,7
 tracker,bench_symbols_per_cycle,2
 tracker,cell_area_um2,4107.6
