@@ -76,6 +76,7 @@
       "+test=workload",
       "+test=gaps",
       "+test=framing",
+      "+test=violation",
       "+test=window",
       "+test=slip",
       "+test=ahb",

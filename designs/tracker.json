@@ -59,6 +59,7 @@
       "+test=workload",
       "+test=gaps",
       "+test=framing",
+      "+test=violation",
       "+test=window",
       "+test=slip",
       "+test=ahb",

@@ -194,7 +194,19 @@ package cpr_model_pkg;
     int block;
     int phase;
     int coefficient [8];
+    longint arrival;                 // cycle in the partition's est_in register
+    longint loaded;                  // first cycle in which the interpolator holds it
   endclass
+
+  // PARTITION TIMING
+  // In cycles of the partition's input register
+
+  localparam int ESTIMATE_ARRIVAL = 16;    // est_in register, after block cycle 63
+  localparam int ESTIMATE_LOAD = 7;        // inverse, from est_in to the pending estimate
+  localparam int SEGMENT_LEAD = 5;         // segment start, before its symbol's output register
+  localparam int CUT_NOTICE = 7;           // end of a cut block, after the new block cycle 0
+  localparam int LATE_SPACING = 72;        // block ends further apart drop the estimate
+  localparam int LAST_CUT_CYCLE = 57;      // a later restart leaves the block whole
 
   // REFERENCE MODEL
 
@@ -226,6 +238,24 @@ package cpr_model_pkg;
     int block_index;
     bit fusion_due;
 
+    // Partition block, on the grid of the strobes
+    bit open_block;
+    longint open_start;
+    int open_index;
+    bit tail_block;                  // runs on to cycle 63 past a late restart
+    longint tail_start;
+    int tail_index;
+    bit tail_any_valid [LANES];
+
+    // Ended blocks as the interpolators see them
+    longint end_cycle [$];
+    int end_index [$];
+    int ended_block;
+    longint last_end;
+    bit late;
+    bit late_before;
+    longint late_from;
+
     // Per lane block state
     int correlation [LANES][8];
     bit all_valid [LANES];
@@ -243,18 +273,19 @@ package cpr_model_pkg;
     int estimate_angle [LANES];
     int estimate_matrix [LANES][8];
     bit delivered_previous [LANES];
+    int previous_fused_block;
 
     // Fusion
     bit common_known;
     int common_phase;
-    fused_estimate fused [LANES][8];
+    fused_estimate arriving [LANES][$];
+    fused_estimate accepted [LANES][$];
 
     // Input history by cycle
     bit  input_valid [LANES][256];
     bit  input_pilot [LANES][256];
     logic [63:0] input_data [LANES][256];
     int  input_block_cycle [256];
-    int  input_block_index [256];
 
     // Interpolator
     int previous_coefficient [LANES][8];
@@ -277,9 +308,6 @@ package cpr_model_pkg;
     function new(string model_name = "model");
       name = model_name;
       load_tables();
-      for (int i = 0; i < LANES; i++) begin
-        for (int k = 0; k < 8; k++) fused[i][k] = new();
-      end
       top_config = CONFIG_RESET;
       lane_config = CONFIG_RESET;
       core_reset();
@@ -302,15 +330,23 @@ package cpr_model_pkg;
       fusion_due = 0;
       common_known = 0;
       common_phase = 0;
+      previous_fused_block = 0;
+      open_block = 0;
+      tail_block = 0;
+      end_cycle.delete();
+      end_index.delete();
+      ended_block = 0;
+      last_end = -1;
+      late = 0;
+      late_before = 0;
+      late_from = 0;
       for (int i = 0; i < LANES; i++) begin
         clear_window(i);
         last_good[i] = 0;
         estimate_valid[i] = 0;
         delivered_previous[i] = 0;
-        for (int k = 0; k < 8; k++) begin
-          fused[i][k].real_estimate = 0;
-          fused[i][k].block = -1;
-        end
+        arriving[i].delete();
+        accepted[i].delete();
         for (int t = 0; t < 256; t++) begin
           input_valid[i][t] = 0;
           input_pilot[i][t] = 0;
@@ -329,7 +365,6 @@ package cpr_model_pkg;
       end
       for (int t = 0; t < 256; t++) begin
         input_block_cycle[t] = -1;
-        input_block_index[t] = 0;
       end
       clear_flags();
     endfunction
@@ -427,6 +462,25 @@ package cpr_model_pkg;
       end
       previous_any_valid = any_valid;
 
+      // A restart cuts the open block short, or leaves it to run to its
+      // cycle 63 when the strobe comes after that
+      if (block_start) begin
+        if (open_block) begin
+          if (cycle - open_start <= LAST_CUT_CYCLE) begin
+            for (int i = 0; i < LANES; i++) end_unfinished(i, !none_valid[i]);
+            add_block_end(cycle + CUT_NOTICE, open_index);
+          end else begin
+            tail_block = 1;
+            tail_start = open_start;
+            tail_index = open_index;
+            for (int i = 0; i < LANES; i++) tail_any_valid[i] = !none_valid[i];
+          end
+        end
+        open_block = 1;
+        open_start = cycle;
+        open_index = block_index;
+      end
+
       // Apply at the block start, then the fusion of the block just ended
       if (block_start && pending_apply) begin
         top_config = pending_config;
@@ -444,7 +498,6 @@ package cpr_model_pkg;
 
       // Input history
       input_block_cycle[slot] = block_cycle;
-      input_block_index[slot] = block_index;
       for (int i = 0; i < LANES; i++) begin
         input_valid[i][slot] = valid[i];
         input_pilot[i][slot] = pilot[i];
@@ -452,13 +505,29 @@ package cpr_model_pkg;
       end
 
       // Partition block logic
-      if (block_cycle >= 0) begin
-        for (int i = 0; i < LANES; i++) lane_input(i, valid[i], pilot[i], data[64 * i +: 64]);
-        if (block_cycle == 63) begin
-          for (int i = 0; i < LANES; i++) end_block(i);
-          fusion_due = 1;
+      if (tail_block) begin
+        for (int i = 0; i < LANES; i++) if (valid[i]) tail_any_valid[i] = 1;
+        if (cycle - tail_start == 63) begin
+          for (int i = 0; i < LANES; i++) end_unfinished(i, tail_any_valid[i]);
+          add_block_end(cycle + 1, tail_index);
+          tail_block = 0;
         end
       end
+      if (open_block) begin
+        for (int i = 0; i < LANES; i++) lane_input(i, int'(cycle - open_start), valid[i], pilot[i], data[64 * i +: 64]);
+        if (cycle - open_start == 63) begin
+          for (int i = 0; i < LANES; i++) end_block(i);
+          add_block_end(cycle + 1, open_index);
+          open_block = 0;
+        end
+      end
+
+      // The timer fuses a block only if its cycle 63 was valid on an enabled lane
+      if (block_cycle == 63 && any_valid) fusion_due = 1;
+
+      // Estimates reach the partitions
+      take_block_ends();
+      for (int i = 0; i < LANES; i++) take_estimates(i);
 
       // Output side
       for (int i = 0; i < LANES; i++) begin
@@ -474,7 +543,7 @@ package cpr_model_pkg;
 
     // CORRELATOR AND FRAMING
 
-    function void lane_input(int lane, bit valid, bit pilot, logic [63:0] data);
+    function void lane_input(int lane, int position, bit valid, bit pilot, logic [63:0] data);
       bit pilot_cycle;
       int j;
       int row_re;
@@ -482,15 +551,15 @@ package cpr_model_pkg;
       int g_re;
       int g_im;
 
-      if (block_cycle == 0) begin
+      if (position == 0) begin
         for (int c = 0; c < 8; c++) correlation[lane][c] = 0;
         all_valid[lane] = 1;
         none_valid[lane] = 1;
         pilots_right[lane] = 1;
       end
 
-      pilot_cycle = (block_cycle & 15) == 8;
-      j = (block_cycle >> 4) & 3;
+      pilot_cycle = (position & 15) == 8;
+      j = (position >> 4) & 3;
       if (!valid) all_valid[lane] = 0;
       if (valid) none_valid[lane] = 0;
       if (pilot != pilot_cycle) pilots_right[lane] = 0;
@@ -509,6 +578,47 @@ package cpr_model_pkg;
     endfunction
 
     // BLOCK END: PHASE, WINDOW, ESTIMATE
+
+    // A block that was cut short, or that a late restart left behind, is
+    // never good. It counts as idle when no cycle of it was valid.
+    function void end_unfinished(int lane, bit any_valid);
+      last_good[lane] = 0;
+      if (lane_config.enable[lane] && any_valid) flag_framing[lane] = 1;
+      clear_window(lane);
+    endfunction
+
+    function void add_block_end(longint when, int index);
+      end_cycle.push_back(when);
+      end_index.push_back(index);
+    endfunction
+
+    // ended_block holds from the given cycle, the late flag from the next
+    function void take_block_ends();
+      while (end_cycle.size() > 0 && end_cycle[0] <= cycle) begin
+        late_before = (cycle >= late_from) ? late : late_before;
+        late = last_end >= 0 && end_cycle[0] - last_end > LATE_SPACING;
+        late_from = end_cycle[0] + 1;
+        last_end = end_cycle[0];
+        ended_block = end_index[0];
+        void'(end_cycle.pop_front());
+        void'(end_index.pop_front());
+      end
+    endfunction
+
+    // The inverse starts only for the estimate of the last ended block, and
+    // only if that block did not end late.
+    function void take_estimates(int lane);
+      fused_estimate estimate;
+      bit is_late;
+      is_late = (cycle >= late_from) ? late : late_before;
+      while (arriving[lane].size() > 0 && arriving[lane][0].arrival <= cycle) begin
+        estimate = arriving[lane].pop_front();
+        if (estimate.real_estimate && estimate.block == ended_block && !is_late) begin
+          estimate.loaded = estimate.arrival + ESTIMATE_LOAD;
+          accepted[lane].push_back(estimate);
+        end
+      end
+    endfunction
 
     function void end_block(int lane);
       bit enabled;
@@ -584,14 +694,11 @@ package cpr_model_pkg;
       for (int i = 0; i < LANES; i++) begin
         present[i] = top_config.enable[i] && estimate_valid[i];
         if (present[i]) count++;
-        if (delivered_previous[i] && !present[i]) flag_missed[i] = 1;
+        if (previous_fused_block == ((block - 1) & 255) && top_config.enable[i] && delivered_previous[i] && !present[i])
+          flag_missed[i] = 1;
         delivered_previous[i] = present[i];
       end
-
-      for (int i = 0; i < LANES; i++) begin
-        fused[i][block & 7].real_estimate = 0;
-        fused[i][block & 7].block = block;
-      end
+      previous_fused_block = block;
       if (count == 0) return;
 
       reference_phase = common_phase;
@@ -642,21 +749,28 @@ package cpr_model_pkg;
         if (!have_matrix) continue;
 
         lane_phase = (phase + int'(top_config.offsets[16 * i +: 16])) & 16'hFFFF;
-        slot_estimate = fused[i][block & 7];
+        slot_estimate = new();
         slot_estimate.block = block;
         slot_estimate.phase = lane_phase;
         slot_estimate.real_estimate = invert(smoothed, slot_estimate.coefficient);
+        slot_estimate.arrival = cycle - 1 + ESTIMATE_ARRIVAL;
+        arriving[i].push_back(slot_estimate);
       end
     endfunction
 
     // INTERPOLATOR, CORRECTOR AND REFINER
 
+    function fused_estimate fresh_estimate(int lane, longint when);
+      fused_estimate newest;
+      newest = null;
+      foreach (accepted[lane][n]) if (accepted[lane][n].loaded <= when) newest = accepted[lane][n];
+      return newest;
+    endfunction
+
     function void lane_output(int lane, output logic out_valid, output logic [63:0] out_data);
       longint symbol_cycle;
       int slot;
       int position;
-      int segment;
-      int block_of_symbol;
       bit delayed_valid;
       bit delayed_pilot;
       int coefficient [8];
@@ -680,6 +794,7 @@ package cpr_model_pkg;
       int quadrant;
       bit symbol_valid;
       int count_position;
+      longint segment_cycle;
       fused_estimate next_estimate;
 
       out_valid = 0;
@@ -693,31 +808,30 @@ package cpr_model_pkg;
       slot = int'(symbol_cycle & 255);
       delayed_valid = input_valid[lane][slot];
       delayed_pilot = input_pilot[lane][slot];
-      block_of_symbol = input_block_index[slot];
       position = input_block_cycle[slot];
 
-      // Segment start: shift in estimate k at block k-1 cycle 32
-      if (position == 32) begin
-        segment = (block_of_symbol + 1) & 255;
-        next_estimate = fused[lane][segment & 7];
-        for (int k = 0; k < 8; k++) previous_coefficient[lane][k] = current_coefficient[lane][k];
-        previous_phase[lane] = current_phase[lane];
-        if (next_estimate.real_estimate && next_estimate.block == segment) begin
-          for (int k = 0; k < 8; k++) current_coefficient[lane][k] = next_estimate.coefficient[k];
-          current_phase[lane] = next_estimate.phase;
-        end
-      end
-
       // Real estimate count
+      segment_cycle = cycle - SEGMENT_LEAD;
       count_position = 32 - count_lead;
       if (position == count_position) begin
-        segment = (block_of_symbol + 1) & 255;
-        next_estimate = fused[lane][segment & 7];
-        if (next_estimate.real_estimate && next_estimate.block == segment) begin
+        if (fresh_estimate(lane, segment_cycle + count_lead) != null) begin
           if (real_count[lane] < 2) real_count[lane]++;
         end else begin
           flag_hold[lane] = 1;
         end
+      end
+
+      // Segment start: the newest estimate loaded since the last start, else
+      // the current one is held
+      if (position == 32) begin
+        next_estimate = fresh_estimate(lane, segment_cycle);
+        for (int k = 0; k < 8; k++) previous_coefficient[lane][k] = current_coefficient[lane][k];
+        previous_phase[lane] = current_phase[lane];
+        if (next_estimate != null) begin
+          for (int k = 0; k < 8; k++) current_coefficient[lane][k] = next_estimate.coefficient[k];
+          current_phase[lane] = next_estimate.phase;
+        end
+        while (accepted[lane].size() > 0 && accepted[lane][0].loaded <= segment_cycle) void'(accepted[lane].pop_front());
       end
       if (!delayed_valid) real_count[lane] = 0;
       symbol_valid = delayed_valid && real_count[lane] == 2;

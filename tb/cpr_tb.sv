@@ -180,6 +180,11 @@ module cpr_tb;
   int pilot_move_lane = -1;        // moves that lane's pilot flag in the next pilot cycle
   int pilot_move_by = 0;
   int pilot_move_left = 0;
+  logic [7:0] stray_pilots = '0;   // lanes that flag a pilot at stray_pilot_cycle, once
+  int stray_pilot_cycle = -1;
+  int cut_at = -1;                 // all lanes drop valid at this block cycle, once
+  int cut_length = 0;              // cycles without valid before a new block starts
+  int paused = 0;
   real excursion = 0.0;            // radians, held for excursion_cycles cycles
   int excursion_cycles = 0;
   bit excursion_on = 0;
@@ -200,18 +205,22 @@ module cpr_tb;
       running = 1;
       start_request = 0;
       tx_block_cycle = 0;
+    end else if (running && paused > 0) begin
+      paused--;
+      if (paused == 0) tx_block_cycle = 0;
     end else if (running) begin
       tx_block_cycle = (tx_block_cycle + 1) & 63;
-      if (tx_block_cycle == 0) begin
-        if (stop_request) begin
-          running = 0;
-          stop_request = 0;
-          tx_block_cycle = -1;
-        end
+      if (tx_block_cycle == 0 && stop_request) begin
+        running = 0;
+        stop_request = 0;
+        tx_block_cycle = -1;
+      end else if (tx_block_cycle == cut_at) begin
+        paused = cut_length;
+        cut_at = -1;
       end
     end
 
-    send = running ? 8'hFF : 8'h00;
+    send = (running && paused == 0) ? 8'hFF : 8'h00;
     for (int i = 0; i < LANES; i++) begin
       if (gap_left[i] > 0) begin
         send[i] = 0;
@@ -219,6 +228,10 @@ module cpr_tb;
       end
     end
     pilot_flags = (running && (tx_block_cycle & 15) == 8) ? 8'hFF : 8'h00;
+    if (running && paused == 0 && tx_block_cycle == stray_pilot_cycle) begin
+      pilot_flags |= stray_pilots;
+      stray_pilot_cycle = -1;
+    end
     if (pilot_move_lane >= 0 && running) begin
       if ((tx_block_cycle & 15) == 8 && pilot_move_left == 0) begin
         pilot_flags[pilot_move_lane] = 0;
@@ -260,7 +273,7 @@ module cpr_tb;
       @(negedge clk_to_eq);
       guard++;
       if (guard > 100000) begin $display("BENCH FAIL"); $fatal(1, "block cycle %0d never reached", block_cycle); end
-    end while (!(running && tx_block_cycle == block_cycle));
+    end while (!(running && paused == 0 && tx_block_cycle == block_cycle));
   endtask
 
   task automatic run_blocks(int blocks);
@@ -789,6 +802,101 @@ module cpr_tb;
     finish_run();
   endtask
 
+  // FRAMING VIOLATIONS
+
+  // All lanes lose valid at block cycle at of the next block and start a new
+  // block after length cycles, which restarts the block timer. The lanes in
+  // silent stay without valid from that block's start to the cut.
+  task automatic cut_next_block(int at, int length, logic [7:0] silent = '0);
+    wait_tx_cycle(63);
+    cut_at = at;
+    cut_length = length;
+    for (int i = 0; i < LANES; i++) if (silent[i]) gap_left[i] = at;
+  endtask
+
+  // Stops at a block boundary and starts again after exactly gap cycles
+  task automatic restart_after(int gap);
+    stop_traffic();
+    repeat (gap - 1) @(negedge clk_to_eq);
+    start_request = 1;
+    wait_tx_cycle(0);
+  endtask
+
+  task automatic run_violation();
+    int cuts [6] = '{2, 7, 8, 40, 56, 57};
+    add_plan_model();
+    power_on();
+    apply_idle(channel_config(1));
+    start_traffic();
+    run_blocks(6);
+    check_all_valid(32, "before the violations");
+
+    // Restarts before and after the estimate of the previous block arrives,
+    // in mid-block, and on both sides of the last cycle that cuts a block.
+    // Lane 3 is silent before the late ones, so its flag shows which cycles
+    // were judged. Each recovers before the flags are cleared again.
+    foreach (cuts[n]) begin
+      clear_flags();
+      cut_next_block(cuts[n], 1, (cuts[n] > 50) ? 8'h08 : 8'h00);
+      run_blocks(6);
+      check_flags($sformatf("a restart at block cycle %0d", cuts[n] + 1));
+    end
+    check_all_valid(32, "after the restarts");
+
+    // Valid returns only after the block would have ended. The timer does
+    // not fuse that block, and the fusion after it flags no missed estimate.
+    clear_flags();
+    cut_next_block(20, 60);
+    run_blocks(6);
+    check_flags("a stop in mid-block");
+
+    // Stray pilot flags in block cycles 0, 60 and 63, and a lane that stops
+    // in mid-block and returns at the next block start
+    clear_flags();
+    wait_tx_cycle(63);
+    stray_pilots = 8'h01;
+    stray_pilot_cycle = 0;
+    wait_tx_cycle(1);
+    stray_pilots = 8'h10;
+    stray_pilot_cycle = 60;
+    wait_tx_cycle(29);
+    gap_left[5] = 34;
+    wait_tx_cycle(61);
+    stray_pilots = 8'h04;
+    stray_pilot_cycle = 63;
+    run_blocks(6);
+    check_all_valid(32, "after the stray pilots");
+    check_flags("stray pilots");
+
+    // Legal gaps on both sides of a late estimate
+    clear_flags();
+    restart_after(8);
+    run_blocks(6);
+    restart_after(9);
+    run_blocks(6);
+    check_flags("gaps of 8 and 9 cycles");
+
+    // One block after a gap of 40 cycles. Its estimate is late for its own
+    // segment and must not be taken by the next one either. The flags are
+    // cleared between the holds of those two segments.
+    stop_traffic();
+    repeat (40) @(posedge clk_to_eq);
+    start_traffic();
+    stop_request = 1;
+    while (running) @(negedge clk_to_eq);
+    repeat (10) @(posedge clk_to_eq);
+    clear_flags();
+    repeat (OUTPUT_LATENCY + 40) @(posedge clk_to_dm);
+    check_flags("a single late block");
+
+    start_traffic();
+    run_blocks(8);
+    check_all_valid(64, "after the late block");
+    stop_traffic();
+    repeat (OUTPUT_LATENCY + 20) @(posedge clk_to_dm);
+    finish_run();
+  endtask
+
   // WINDOW AND GAINS
 
   task automatic run_window();
@@ -1081,9 +1189,60 @@ module cpr_tb;
     start_traffic();
     run_blocks(10);
     check_all_valid(32, "after the loss of lock");
+
+    // A glitch shorter than one core cycle resets the partitions for a
+    // single cycle while strobes are still in their delay lines
+    wait_tx_cycle(30);
+    glitch_lock();
+    running = 0;
+    waited = 0;
+    while (core_ready === 1'b1 && waited < 50) begin
+      #1;
+      waited++;
+    end
+    if (core_ready !== 1'b0) fail("core_ready did not fall after the lock glitch");
+    wait_core_ready();
+    check_register(STATUS_ADDRESS, 32'h0000_0114, 32'h0000_011F);
+    write_register(STATUS_ADDRESS, 32'h0000_0100);
+    repeat (OUTPUT_LATENCY + 20) @(posedge clk_to_dm);
+    check_flags("after the lock glitch");
+
+    start_traffic();
+    run_blocks(8);
+    check_all_valid(32, "after the lock glitch");
     stop_traffic();
     repeat (OUTPUT_LATENCY + 20) @(posedge clk_to_dm);
     finish_run();
+  endtask
+
+  // Drops lock across one rising edge of the core clock and one of hclk, and
+  // between two edges of the reference, which would restart the lock count.
+  // The core clock runs at exactly half the hclk period, so the phase
+  // measured at one hclk edge holds at the next.
+  task automatic glitch_lock();
+    realtime hclk_edge;
+    realtime phase;
+    realtime start;
+    realtime length;
+    @(posedge ref_clk);
+    @(posedge hclk);
+    hclk_edge = $realtime;
+    @(posedge clk_to_eq);
+    phase = $realtime - hclk_edge;
+    while (phase > 1.0) phase -= 1.0;
+    hclk_edge += 2.0;
+    if (phase <= 0.5) begin
+      start = hclk_edge - 0.2;
+      length = phase + 0.4;
+    end else begin
+      start = hclk_edge + phase - 1.2;
+      length = 1.4 - phase;
+    end
+    #(start - $realtime);
+    pll_model_pkg::drop_lock = 1;
+    #(length);
+    pll_model_pkg::drop_lock = 0;
+    $display("NOTE %s lock glitch of %0.2f ns at %0.2f ns", test_name, length, start);
   endtask
 
   // RESETS
@@ -1222,6 +1381,7 @@ module cpr_tb;
       "workload": run_workload();
       "gaps":     run_gaps();
       "framing":  run_framing();
+      "violation": run_violation();
       "window":   run_window();
       "slip":     run_slip();
       "ahb":      run_ahb();
