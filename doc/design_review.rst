@@ -214,3 +214,12 @@ finding below was then tested or run.
      - The plan, integration notes and README state the keep-out as built,
        and a layout check verifies it on the routed top.
      - ``make top-check-keepout`` and its bad case
+   * - The reference model did not follow a block cut short by a timer
+       restart, so the testbench kept to the framing rules, and two top
+       and three partition mutants survived.
+     - medium
+     - The model follows cut blocks, late estimates and the timer's fusion
+       rule. A new run breaks the framing rules, and the lock run adds a
+       glitch shorter than one core cycle. Partition mutant 95 still
+       survives (plan, section Known limits).
+     - ``violation`` and ``lock`` runs; mutants in run signoff-clean-01

@@ -78,8 +78,9 @@ straps a net over the PLL. The PLL draws 6 mW, as its Liberty states.
 Sign-off adds the 6 mW of the limits to it, so the AVDD drop is judged at
 12 mW.
 
-On the workload, at the typical corner, the subsystem draws ``<power>`` mW
-(run ``<run>``).
+On the workload, at the typical corner, the subsystem draws 222.8 mW, of
+which each partition draws 25.2 mW (run signoff-clean-01). The SRAMs' share
+rests on their typical-only views.
 
 Clocks
 ------
@@ -92,8 +93,11 @@ multiplexer north of the keep-out, which selects ``scan_clk`` in test.
 taken at the root and carried up the channel between partitions 3 and 4.
 Their trees are given 150 to 200 ps from the PLL's output pin at SS, and
 ``make top-clock-targets`` checks that window. In shift they carry
-``scan_clk``. Our registers see ``clk_core`` 316 to 433 ps after the same
-pin (run cpr_top-06).
+``scan_clk``. They come out at 169.9 to 194.9 ps at SS, and our registers
+and SRAMs see ``clk_core`` 352.5 to 438.7 ps after the same pin (run
+signoff-clean-01). The subsystem's Liberty model holds no arc to these
+outputs, because the core clock starts inside it, so the chip takes these
+latencies from here.
 
 The neighbours time the symbol lanes against these clocks. Our constraints
 give them, counted from the mean clock arrival at our registers:
@@ -201,7 +205,9 @@ The single stages are ``make views`` (the partition to its views),
 The Liberty models are compared with flat timing at SS by
 ``make model-check``, for a setup and a clock-to-output arc of each level
 and for the latency of ``clk_to_eq``. A figure more than 5 ps from flat
-timing fails, as does an arc that the model lacks.
+timing fails, as does an arc that the model lacks unless
+``tests/model_explained.txt`` gives the reason (``clk_to_eq`` only). In run
+signoff-clean-01 the four compared arcs were within 1.5 ps.
 
 Estimates
 ---------

@@ -11,3 +11,5 @@ cpr_top-05,cpr_top,route,0.050,0.000,0.012,0,0,4935.0,35886,2026-12-23 c932aa5-d
 cpr_top-06,cpr_top,eco,0.017,0.000,0.012,0,0,4937.9,35909,2026-12-23 c932aa5-dirty
 tracker-05,tracker,route,0.021,0.000,0.010,1,0,4622.6,29994,2026-12-23 d14f39d
 cpr_top-07,cpr_top,eco,0.075,0.000,0.011,1,0,4893.0,35617,2026-12-23 dc986eb
+signoff-clean-01,tracker,route,0.021,0.000,0.010,1,0,4622.6,29994,2026-12-23 f53da2e
+signoff-clean-01,cpr_top,eco,0.075,0.000,0.011,1,0,4893.0,35617,2026-12-23 f53da2e
