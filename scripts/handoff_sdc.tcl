@@ -17,13 +17,8 @@ foreach name {SDC_NETLIST SDC_SPEF SDC_IN} {
 
 # DESIGN
 define_corners slow
-foreach vt {LVT RVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-}
+source [file dirname [info script]]/cell_libraries.tcl
+read_cell_libraries
 read_liberty $lib_dir/fakeregfile_128x64.lib
 read_liberty $lib_dir/fakeregfile_64x64.lib
 foreach lib [expr {[info exists ::env(SDC_LIBS)] ? $::env(SDC_LIBS) : {}}] { read_liberty $lib }

@@ -22,16 +22,7 @@ proc need_file {name} {
     return $::env($name)
 }
 
-proc read_cell_libraries {} {
-    global lib_dir
-    foreach vt {LVT RVT SLVT} {
-        read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-    }
-}
+source [file dirname [info script]]/cell_libraries.tcl
 
 # Reads a Liberty model and returns its cell, so that a file that does not parse stops the check here.
 proc read_model {path cell_name} {
