@@ -15,7 +15,7 @@ signoff::
 	-for check in check-floorplan check-placed scan-shift top-scan-shift top-flat-timing top-clock-targets latency xcheck vt-share \
 	              check-floorplan-bad check-placed-bad scan-shift-bad top-scan-shift-bad top-flat-timing-without-spef \
 	              top-clock-targets-tight latency-bad xcheck-bad vt-share-bad top-check-keepout top-check-keepout-bad \
-	              model-check model-check-bad; do \
+	              model-check model-check-bad strobe-check strobe-check-bad; do \
 	  $(MAKE) $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; echo "$$check: $$?" >> $(SIGNOFF_LOG); \
 	done
 	@cat $(SIGNOFF_LOG)

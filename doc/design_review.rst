@@ -223,3 +223,86 @@ finding below was then tested or run.
        glitch shorter than one core cycle. Partition mutant 95 still
        survives (plan, section Known limits).
      - ``violation`` and ``lock`` runs; mutants in run signoff-clean-01
+
+Phase step round
+----------------
+
+The fix for lasting phase steps (plan, sections Block phase, Fusion,
+Decision-directed loop and Phase steps) was reviewed before its RTL patch,
+against the requirements, the plan and the proposed change alone. The first
+proposal took the block phase's reference from the previous estimate's
+matrix, took every fused step against the previous common phase, and
+measured the pilot on one polarization. Each finding below failed on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W = 1 and a 180 degree step inside a block. The estimate of block k
+       carries the matrix of block k-1 but the reference came from block
+       k-2, so even and odd blocks chose their branches in two chains, and
+       the branch alternated after a rank-deficient step block.
+     - high
+     - The reference is the window sum before block k's P, shifted to 12
+       bits, whenever the window holds a block. W = 1 still fails after a
+       rank-deficient block and is listed in Known limits.
+     - ``phase_step`` run (W = 16); Known limits
+   * - Every lane steps 180 degrees at block cycles 57 to 8. With kept
+       branches every step lies at the wrap, noise picks its sign, and the
+       common phase moved by (m - 4) x 45 degrees for m lanes wrapping up.
+     - high
+     - Steps are taken around a pivot lane, the lowest present within an
+       eighth of a turn of the reference, else the lowest present.
+     - ``phase_step`` run, all-lane 180 degree steps
+   * - A lane that stepped 180 degrees alone rejoins after a timer restart,
+       takes the branch nearest the common phase, and its negated matrix
+       cancels its neighbours' smoothing.
+     - high
+     - Not fixed: choosing a joining lane's branch from its matrix needs
+       multipliers in the fusion. Lanes further than a quarter turn from the
+       pivot are left out of the common phase, and the case is listed in
+       Known limits with its remedy (write the offset again).
+     - Known limits
+   * - A single noisy pilot in steady traffic at 16 dB SNR: the 11.25 degree
+       dead zone is 1.6 deviations of one polarization's pilot angle, so
+       corrections fire on noise.
+     - high
+     - The pilot is measured on both polarizations, which halves the noise
+       power. The plan states the dead zone in deviations at the workload's
+       noise and at 16 dB, and lists the low-SNR behaviour.
+     - ``workload`` run (no wrong decisions); Known limits
+   * - Decisions turn wrong before the step, because the interpolated pilot
+       phase starts to move at the anchor before it.
+     - medium
+     - The plan says so, and the ``phase_step`` run counts a step's errors
+       from one segment before its first output symbol.
+     - ``phase_step`` run
+   * - The slip flag was promised for steps of 60 degrees or more and denied
+       for 30 degrees or less, but near 45 degrees the pilot's noise decides.
+     - medium
+     - The flag is defined as q not 0 at any pilot, and the run's behaviour
+       is given as observed. The bench compares the flags with the model.
+     - ``phase_step`` run
+   * - A 180 degree step while the window fills after a clear still used the
+       previous angle, so the first estimate came out at a quarter of its
+       value.
+     - medium
+     - The window sum is the reference from the first block after a clear.
+     - ``phase_step`` run
+   * - With W of 8 or 16 the step block stays in the window and lowers the
+       decision margin for W blocks, which the plan hid behind "as free of
+       errors as before".
+     - medium
+     - The plan gives the margin loss for W = 8 and 16.
+     - plan, section Phase steps
+   * - Three CORDIC iterations a cycle on the pilot path, the widths of X,
+       of the fused steps and of their sum, and the 121-cycle figure, which
+       used the 9-cycle budget where the design takes 7.
+     - low
+     - Widths and the 119-cycle figure are in the plan, and the partition's
+       timing run holds the iterations to the clock.
+     - tracker ECO sign-off (slack)

@@ -98,3 +98,35 @@ top-scan-shift-bad: $(TOP_SCAN_DIR)/cpr_top.v $(TOP_SCAN_DIR)/tracker.v $(TOP_SC
 	! $(call top_scan_shift,$(TOP_SCAN_DIR)/cpr_top_bad.v,$(TOP_SCAN_DIR)/shift_bad.log)
 	@grep -E $(TOP_SCAN_LINES) $(TOP_SCAN_DIR)/shift_bad.log
 	@grep -q 'top scan shift FAILED on 1 of 36 chains' $(TOP_SCAN_DIR)/shift_bad.log
+
+# BLOCK STROBE SPACING
+# The testbench may not reach inside the design, so the check on the partitions' strobe is bound
+# into the top and built with the bench in Verilator, as sign-off builds it. Every bench run is
+# repeated with the check, and a run that prints an error fails.
+STROBE_DIR     := $(TEST_BUILD)/strobe
+STROBE_BENCH   := $(shell python3 -c 'import json; t = json.load(open("designs/tracker.json")); print(*t["files"], *t["bench"]["files"])')
+STROBE_RUNS    := $(shell python3 -c 'import json; print(*(p.split("=")[1] for p in json.load(open("designs/tracker.json"))["bench"]["plusargs"]))')
+STROBE_CELLS   := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_,\
+                    AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v SEQ_RVT_TT_220101.v)
+
+$(STROBE_DIR)/obj/bench: $(STROBE_BENCH) tests/strobe/block_strobe_check.sv
+	@mkdir -p $(STROBE_DIR)
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --cc --main --exe --top-module cpr_tb -o bench \
+	  --x-initial unique --x-assign unique --Mdir $(STROBE_DIR)/obj -Irtl -Imodels -Itb \
+	  $(STROBE_CELLS) $(SRAM_MODELS) $(STROBE_BENCH) tests/strobe/block_strobe_check.sv > $(STROBE_DIR)/build.log 2>&1
+	$(MAKE) -s -C $(STROBE_DIR)/obj -f Vcpr_tb.mk -j $(THREADS) OPT_FAST=-O1 > $(STROBE_DIR)/compile.log 2>&1
+
+strobe-check: $(STROBE_DIR)/obj/bench
+	@status=0; for run in $(STROBE_RUNS); do \
+	  timeout $(SIM_SECONDS) $(STROBE_DIR)/obj/bench +verilator+seed+1 +test=$$run +period_ns=1 > $(STROBE_DIR)/$$run.log 2>&1 \
+	    && grep -q 'BENCH PASS' $(STROBE_DIR)/$$run.log && ! grep -q -E '%Error|block strobe high' $(STROBE_DIR)/$$run.log \
+	    && echo "strobe check $$run: PASS" || { echo "strobe check $$run: FAIL"; status=1; }; \
+	done; exit $$status
+
+# A second strobe forced in the cycle after one must fail the run with the check's message.
+strobe-check-bad: $(STROBE_DIR)/obj/bench
+	! $(STROBE_DIR)/obj/bench +verilator+seed+1 +test=workload +period_ns=1 +force_double_strobe > $(STROBE_DIR)/bad.log 2>&1
+	@grep 'block strobe high in two cycles in a row' $(STROBE_DIR)/bad.log
+
+.PHONY: strobe-check strobe-check-bad
