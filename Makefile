@@ -9,6 +9,7 @@ include tools/tools.mk
 include ci.mk
 include signoff.mk
 include handoff.mk
+include eco.mk
 
 # SOURCES
 TRACKER_RTL ?= $(shell python3 -c 'import json; print(*json.load(open("designs/tracker.json"))["files"])')

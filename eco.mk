@@ -1,0 +1,154 @@
+# FUNCTIONAL ECO ON THE ROUTED PARTITION
+# The patches in eco/ are applied to a copy of the sources, the copy is synthesized with the flow's
+# script, and the logic difference goes into release 1.0's routed database. The frozen build in
+# build/tracker stays as make builds it.
+ECO_DIR     := build/eco
+ECO_SRC     := $(ECO_DIR)/src
+ECO_BUILD   := $(ECO_DIR)/tracker
+ECO_LOGS    := $(ECO_BUILD)/logs
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED  := rtl tb models tests constraints designs
+ECO_SDC     := $(ECO_SRC)/constraints/tracker_func.sdc
+ECO_RTL      = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' \
+                 $(ECO_SRC)/designs/tracker.json))
+ECO_ENV      = BUILD_DIR=$(ECO_BUILD) FUNC_SDC=$(ECO_SDC) NETLIST=$(ECO_BUILD)/synth/tracker.v
+
+.PHONY: eco eco-source eco-synth eco-cones eco-cones-bad eco-frozen-table-bad eco-tracker eco-equiv eco-scan-shift eco-scan-shift-bad eco-clean
+eco: eco-tracker
+
+# PATCHED SOURCES
+$(ECO_DIR)/source.stamp: .FORCE
+	$(call stamp,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f | sort),$(shell patch --version | head -1))
+
+$(ECO_SRC)/applied: $(ECO_DIR)/source.stamp
+	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/"; exit 1; }
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -a $(ECO_COPIED) $(ECO_SRC)/
+	for file in $(ECO_PATCHES); do \
+	  echo "applying $$file"; \
+	  patch -p1 -d $(ECO_SRC) --batch --forward --no-backup-if-mismatch < $$file || exit 1; \
+	done
+	@touch $@
+
+eco-source: $(ECO_SRC)/applied
+
+# SYNTHESIS OF THE PATCHED RTL
+$(ECO_BUILD)/synth.stamp: $(ECO_SRC)/applied .FORCE
+	$(call stamp,$(ECO_RTL) $(ECO_SDC) $(SDC_HELPER) $(SYNTH_SCRIPT),$(SYNTH_VERSION))
+
+$(ECO_BUILD)/synth/tracker.v: $(ECO_BUILD)/synth.stamp
+	@mkdir -p $(@D) $(ECO_LOGS)
+	rm -rf $(@D)/stages
+	$(SYNTH_RUN) tracker $(@D) $(ECO_SDC) $(ECO_RTL) > $(ECO_LOGS)/synth.log 2>&1 || { tail -20 $(ECO_LOGS)/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(ECO_LOGS)/synth.log
+
+eco-synth: $(ECO_BUILD)/synth/tracker.v
+
+# LOGIC DIFFERENCE
+# Synthesis maps unchanged logic anew after any edit, so a cone that differs in structure is
+# compared by function before its register counts as changed.
+ECO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+              asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+              fakeregfile_128x64.lef fakeregfile_64x64.lef)
+
+# Instances whose RTL the patches change. A cone elsewhere that synthesis mapped anew and the prover
+# leaves open keeps the layout's logic, and the equivalence check of the final netlist proves it.
+ECO_INSTANCES := u_refiner u_correlator
+
+# $(1) frozen netlist, $(2) new netlist, $(3) layout netlist, $(4) patch, $(5) report
+eco_cones = $(PYTHON_EXE) scripts/eco_cones.py $(1) $(2) --layout $(3) --lef $(ECO_LEFS) --liberty $(EQUIV_LIBS) \
+              --patch $(4) --report $(5) --patched $(ECO_INSTANCES)
+
+$(ECO_BUILD)/cones.stamp: $(ECO_BUILD)/synth/tracker.v $(BUILD)/route.odb .FORCE
+	$(call stamp,$(BUILD)/synth/tracker.v $(ECO_BUILD)/synth/tracker.v $(BUILD)/route.v scripts/eco_cones.py,$(EQUIV_LIBS))
+
+$(ECO_BUILD)/cones.txt: $(ECO_BUILD)/cones.stamp
+	@mkdir -p $(ECO_BUILD)/reports
+	$(call eco_cones,$(BUILD)/synth/tracker.v,$(ECO_BUILD)/synth/tracker.v,$(BUILD)/route.v,$@,$(ECO_BUILD)/reports/cones.rpt)
+
+eco-cones: $(ECO_BUILD)/cones.txt
+
+# A layout netlist that lacks one register of the frozen netlist belongs to another build.
+eco-cones-bad: $(ECO_BUILD)/cones.txt
+	sed 's/u_refiner\.sym_out_valid\$$_SDFF_PP0_/u_refiner.sym_out_valid_lost/' $(BUILD)/route.v > $(ECO_BUILD)/route_bad.v
+	! $(call eco_cones,$(BUILD)/synth/tracker.v,$(ECO_BUILD)/synth/tracker.v,$(ECO_BUILD)/route_bad.v,$(ECO_BUILD)/cones_bad.txt,$(ECO_BUILD)/reports/cones_bad.rpt) \
+	  2> $(ECO_BUILD)/cones_bad.log
+	@cat $(ECO_BUILD)/cones_bad.log
+	@grep -q 'FAILED: register u_refiner.sym_out_valid.* is missing from the layout' $(ECO_BUILD)/cones_bad.log
+
+# ECO ON THE ROUTED DATABASE
+# The frozen parasitics give the slack before the change.
+ECO_SCRIPTS := $(FLOW_COMMON) flow/tracker/eco_functional.tcl
+
+$(ECO_BUILD)/eco.stamp: $(ECO_BUILD)/cones.txt $(BUILD)/views/tracker.spef .FORCE
+	$(call stamp,$(ECO_BUILD)/cones.txt $(BUILD)/route.def $(BUILD)/views/tracker.spef $(ECO_SDC) $(ECO_SCRIPTS),$(ROUTER_VERSION))
+
+$(ECO_BUILD)/route.odb: $(ECO_BUILD)/eco.stamp
+	@mkdir -p $(ECO_LOGS)
+	$(ECO_ENV) ECO_DB=$(BUILD)/route.odb ECO_SPEF=$(BUILD)/views/tracker.spef ECO_PATCH=$(ECO_BUILD)/cones.txt \
+	  $(ROUTER_RUN) -log $(ECO_LOGS)/eco.log flow/tracker/eco_functional.tcl > /dev/null
+	@cat $(ECO_BUILD)/reports/eco_summary.rpt
+
+# FINAL DATABASE, NETLIST AND GDS
+$(ECO_BUILD)/finish.stamp: $(ECO_BUILD)/route.odb .FORCE
+	$(call stamp,$(ECO_BUILD)/route.def $(FINISH_SCRIPTS),$(ROUTER_VERSION))
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/finish.stamp
+	$(ECO_ENV) $(ROUTER_RUN) -log $(ECO_LOGS)/finish.log flow/tracker/finish.tcl > /dev/null
+	$(PYTHON_EXE) scripts/merge_gds.py $(ECO_BUILD)/final.def $@ tracker > $(ECO_LOGS)/merge_gds.log
+
+# PARASITICS, TIMING AND VIEWS
+$(ECO_BUILD)/views/tracker.spef: $(ECO_BUILD)/final.gds scripts/extract_spef.tcl
+	@mkdir -p $(@D)
+	SPEF_DEF=$(ECO_BUILD)/final.def SPEF_LEFS= SPEF_OUT=$@ $(SPEF_RUN) > $(ECO_LOGS)/spef.log 2>&1
+
+$(ECO_BUILD)/reports/timing.rpt: $(ECO_BUILD)/views/tracker.spef flow/tracker/timing.tcl
+	$(ECO_ENV) TIMING_SPEF=$< TIMING_SUMMARY=$@ $(ROUTER_RUN) -log $(ECO_LOGS)/timing.log flow/tracker/timing.tcl > /dev/null
+	@cat $@
+
+$(ECO_BUILD)/views.stamp: $(ECO_BUILD)/final.gds .FORCE
+	$(call stamp,$(ECO_BUILD)/final.def $(ECO_SDC) $(VIEW_SCRIPTS) scripts/extract_spef.tcl,$(ROUTER_VERSION))
+
+$(ECO_BUILD)/views/tracker.lef: $(ECO_BUILD)/views.stamp $(ECO_BUILD)/views/tracker.spef
+	grep -v '^set_driving_cell' $(ECO_SDC) > $(ECO_BUILD)/views/tracker_func_views.sdc
+	for corner in slow typical fast; do \
+	  $(ECO_ENV) FUNC_SDC=$(ECO_BUILD)/views/tracker_func_views.sdc VIEW_CORNER=$$corner VIEW_SPEF=$(ECO_BUILD)/views/tracker.spef \
+	    $(ROUTER_RUN) -log $(ECO_LOGS)/views_$$corner.log flow/tracker/views.tcl > /dev/null || exit 1; \
+	done
+
+# The ECO configuration's [frozen] table, which sign-off compares with the committed copy.
+$(ECO_BUILD)/frozen.toml: $(ECO_BUILD)/route.odb scripts/eco_frozen_table.py
+	$(PYTHON_EXE) scripts/eco_frozen_table.py $(BUILD)/route.def $(ECO_BUILD)/reports/eco_removed.txt $@
+
+# An empty list of removed cells is not an ECO stage's output.
+eco-frozen-table-bad:
+	@mkdir -p $(ECO_BUILD)
+	: > $(ECO_BUILD)/removed_bad.txt
+	! $(PYTHON_EXE) scripts/eco_frozen_table.py $(BUILD)/route.def $(ECO_BUILD)/removed_bad.txt $(ECO_BUILD)/frozen_bad.toml
+
+eco-tracker: $(ECO_BUILD)/views/tracker.lef $(ECO_BUILD)/reports/timing.rpt $(ECO_BUILD)/frozen.toml
+
+# EQUIVALENCE WITH THE PATCHED RTL
+eco-equiv: $(ECO_BUILD)/final.gds
+	$(call equiv_run,$(ECO_BUILD)/final.v,$(ECO_BUILD)/equiv,$(ECO_BUILD)/synth/stages,$(ECO_RTL))
+
+# SCAN SHIFT
+# The same bench as the frozen partition's, which takes the chain lengths from the flop count.
+ECO_SCAN_DIR := $(ECO_BUILD)/scan
+
+$(ECO_SCAN_DIR)/tracker.v: $(ECO_BUILD)/final.gds
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_\(L\|SL\)\b/_ASAP7_75t_R/g' $(ECO_BUILD)/final.v > $@
+
+eco-scan-shift: $(ECO_SCAN_DIR)/tracker.v
+	@$(call scan_shift,$<,$(ECO_SCAN_DIR)/shift.log) || { tail -20 $(ECO_SCAN_DIR)/shift.log; exit 1; }
+	@grep -E '^(chain|scan shift)' $(ECO_SCAN_DIR)/shift.log
+
+eco-scan-shift-bad: $(ECO_SCAN_DIR)/tracker.v
+	sed -f tests/cases/scan_bad/damage.sed $< > $(ECO_SCAN_DIR)/tracker_bad.v
+	! $(call scan_shift,$(ECO_SCAN_DIR)/tracker_bad.v,$(ECO_SCAN_DIR)/shift_bad.log)
+	@grep -E '^(chain|scan shift)' $(ECO_SCAN_DIR)/shift_bad.log
+	@grep -q 'scan shift FAILED' $(ECO_SCAN_DIR)/shift_bad.log
+
+eco-clean:
+	rm -rf $(ECO_DIR)
