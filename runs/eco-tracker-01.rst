@@ -102,7 +102,11 @@ Diagnosis and next steps
   registers (the new ``cross_real`` and ``cross_imag`` and the history
   write data), so the copy of the product cones or of their readers into
   the database is wrong. The trial patch, which did not touch the
-  multipliers, was proved equivalent. Not yet traced.
+  multipliers, was proved equivalent. A second run without taking over
+  existing cells for new nets was still not equivalent (203 points, first at
+  the history write data), so the take-over is not the cause. The SRAM's
+  write data pins keep their release 1.0 nets, so the fault lies in the
+  cells between the product registers and those nets. Not yet traced.
 - The worst setup path runs from a product register through the
   determinant sum into a high-fanout inverter of the old logic (20 loads,
   206 ps slew), which gained loads from new cells. Old cells and nets are
