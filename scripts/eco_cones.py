@@ -657,27 +657,27 @@ class Difference:
         self.patched = patched
         self.frozen = frozen
         self.new = new
-        self.check(layout)
+        self.check(layout.netlist)
         self.before = frozen.endpoints()
         self.after = new.endpoints()
         self.added = sorted(key for kind, key in self.after if kind == "register" and (kind, key) not in self.before)
         self.removed = sorted(key for kind, key in self.before if kind == "register" and (kind, key) not in self.after)
 
-        # Cells that a patch may take over: in the layout, of the same function, neither buffer nor tie.
+        # Cells that a patch may take over: cells of the layout as routed, neither register, macro,
+        # buffer nor tie. Their signatures and values are read from the routed netlist, not from the
+        # frozen synthesis: repair's rebuffering re-uses inverters, so a cell can keep its name and
+        # function and yet compute the complement of what synthesis gave it.
+        self.layout = layout
         self.usable = set()
-        for name, (master, _) in frozen.netlist.cells.items():
+        for name, (master, _) in layout.netlist.cells.items():
             function = function_of(master)
-            if frozen.is_leaf(master) or BUFFER.match(function) or function in TIE:
+            if layout.is_leaf(master) or BUFFER.match(function) or function in TIE:
                 continue
-            if layout is not None:
-                placed = layout.cells.get(name)
-                if placed is None or function_of(placed[0]) != function:
-                    continue
             self.usable.add(name)
         self.by_signature = {}
-        for net, driver in frozen.driver.items():
+        for net, driver in layout.driver.items():
             if driver[0] == "cell" and driver[1] in self.usable:
-                self.by_signature.setdefault(frozen.signature(net), driver[1:])
+                self.by_signature.setdefault(layout.signature(net), driver[1:])
 
         # STRUCTURE
         self.changed = set()
@@ -705,8 +705,6 @@ class Difference:
 
         old_values = {}
         new_values = {}
-        for net in frozen.driver:
-            frozen.value(net, old_values, patterns, leaf_value)
         to_prove = []
         for endpoint, pin in differing:
             old_net = self.before[endpoint][1][pin]
@@ -716,12 +714,14 @@ class Difference:
             else:
                 to_prove.append((endpoint, pin))
 
-        # Nets behind the differing endpoints that some usable cell may compute as well.
+        # Nets behind the differing endpoints that some usable cell of the layout may compute as well.
+        layout_values = {}
         by_value = {}
-        for net, value in old_values.items():
-            driver = frozen.driver.get(net)
-            if driver and driver[0] == "cell" and driver[1] in self.usable and 0 < value < patterns.mask:
-                by_value.setdefault(value, net)
+        for net, driver in layout.driver.items():
+            if driver[0] == "cell" and driver[1] in self.usable:
+                value = layout.value(net, layout_values, patterns, leaf_value)
+                if 0 < value < patterns.mask:
+                    by_value.setdefault(value, net)
         candidates = []
         for net in sorted(new_values):
             value = new_values[net]
@@ -741,8 +741,9 @@ class Difference:
             old_literal = frozen.value(self.before[endpoint][1][pin], old_literals, aig, leaf_literal)
             new_literal = new.value(self.after[endpoint][1][pin], new_literals, aig, leaf_literal)
             outputs.append(aig.differ(old_literal, new_literal))
+        layout_literals = {}
         for new_net, old_net in candidates:
-            outputs.append(aig.differ(frozen.value(old_net, old_literals, aig, leaf_literal),
+            outputs.append(aig.differ(layout.value(old_net, layout_literals, aig, leaf_literal),
                                       new.value(new_net, new_literals, aig, leaf_literal)))
         proved = prove_zero(aig, outputs, folder) if outputs else set()
         self.gates = len(aig.ands)
@@ -763,7 +764,7 @@ class Difference:
         self.by_net = {}
         for index, (new_net, old_net) in enumerate(candidates, start=len(to_prove)):
             if index in proved:
-                self.by_net[new_net] = frozen.driver[old_net][1:]
+                self.by_net[new_net] = layout.driver[old_net][1:]
 
     def check(self, layout):
         frozen, new = self.frozen, self.new
@@ -868,6 +869,8 @@ def write_patch(difference):
     frozen, new = difference.frozen, difference.new
     before, after = difference.before, difference.after
     patch = Patch(difference)
+    layout = difference.layout
+    reconnected = {}
     lines = []
 
     # Registers of both netlists keep their instance in the layout. Only the pins whose function
@@ -876,6 +879,7 @@ def write_patch(difference):
         kind, key = endpoint
         if kind == "port":
             lines.append(tcl_line("port", key, patch.reference(key)))
+            reconnected[endpoint] = {""}
             continue
         name = key if kind == "macro" else new.registers[key]
         master = new.netlist.cells[name][0]
@@ -885,6 +889,7 @@ def write_patch(difference):
             if pin in old_pins and new.signature(net) == frozen.signature(old_pins[pin]):
                 continue
             connections.append((pin, patch.reference(net)))
+        reconnected[endpoint] = {pin for pin, _ in connections}
         if kind == "macro":
             lines.append(tcl_line("macro", name, connections))
         else:
@@ -911,19 +916,21 @@ def write_patch(difference):
         outputs = [(pin, ("net", patch_name(net))) for pin, net in new.outputs(name)]
         lines.append(tcl_line("cell", patch_name(name), master, outputs + sorted(inputs.items())))
 
-    # Cells of the frozen netlist that no kept endpoint and no reference reaches any more.
+    # Cells of the layout that no kept pin and no reference reaches any more: the pins that are
+    # connected anew, and those of removed registers, let go of their cones.
     kept = []
-    for endpoint, (_, pins) in before.items():
-        if endpoint in after and endpoint not in difference.changed:
-            kept += pins.values()
-    kept += [frozen.netlist.cells[reference[1]][1][reference[2]] for reference in patch.nets.values()
-             if reference[0] == "pin" and reference[1] in frozen.netlist.cells]
     touched = []
-    for endpoint in difference.changed:
-        touched += before[endpoint][1].values()
-    for key in difference.removed:
-        touched += before[("register", key)][1].values()
-    dead = sorted(frozen.fan_in(touched) - frozen.fan_in(kept))
+    for endpoint, (_, pins) in layout.endpoints().items():
+        if endpoint[0] == "register" and endpoint[1] in difference.removed:
+            touched += pins.values()
+        elif endpoint in reconnected:
+            for pin, net in pins.items():
+                (touched if pin in reconnected[endpoint] else kept).append(net)
+        else:
+            kept += pins.values()
+    kept += [layout.netlist.cells[reference[1]][1][reference[2]] for reference in patch.nets.values()
+             if reference[0] == "pin" and reference[1] in layout.netlist.cells]
+    dead = sorted(layout.fan_in(touched) - layout.fan_in(kept))
     for name in dead:
         lines.append(tcl_line("dead", name))
     return lines, patch, dead
@@ -934,7 +941,7 @@ def main():
     parser = argparse.ArgumentParser(description="logic difference of two synthesized netlists")
     parser.add_argument("frozen", help="netlist from which the layout was built")
     parser.add_argument("new", help="netlist of the changed RTL")
-    parser.add_argument("--layout", help="netlist of the layout, whose cells alone may be taken over")
+    parser.add_argument("--layout", required=True, help="netlist of the layout as routed, whose cells alone may be taken over")
     parser.add_argument("--module", default="tracker")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
@@ -949,7 +956,7 @@ def main():
         functions = read_liberty_functions(arguments.liberty)
         frozen = Cones(Netlist(arguments.frozen, arguments.module), directions, blocks, functions)
         new = Cones(Netlist(arguments.new, arguments.module), directions, blocks, functions)
-        layout = Netlist(arguments.layout, arguments.module) if arguments.layout else None
+        layout = Cones(Netlist(arguments.layout, arguments.module), directions, blocks, functions)
         with tempfile.TemporaryDirectory() as folder:
             difference = Difference(frozen, new, layout, folder, tuple(f"{name}." for name in arguments.patched))
         lines, patch, dead = write_patch(difference)
