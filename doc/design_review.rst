@@ -306,3 +306,98 @@ measured the pilot on one polarization. Each finding below failed on it.
      - Widths and the 119-cycle figure are in the plan, and the partition's
        timing run holds the iterations to the clock.
      - tracker ECO sign-off (slack)
+
+Taper round
+-----------
+
+The taper of the fused steps (plan, sections Fusion, Phase steps and Known
+limits) was reviewed against the plan and the proposed change alone,
+without its RTL. We worked lone steps of 30 to 180 degrees at block cycles 9,
+32 and 55, all-lane steps, noise of about 170 units at both band edges,
+restarts, and the pivot being the lane that moved, and checked the numbers
+with a short script of steps 3 to 5. The findings below failed on the
+proposal or on its text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The taper makes ψ depend on which lane is the pivot. A lone step s
+       of 45 to about 60 degrees on a lane numbered below the pivot leaves
+       that lane within an eighth of ψ after one block, so it becomes the
+       pivot and the others are tapered against it. With n = 2 and 55
+       degrees on lane 0, lane 1 is moved by 37.5 degrees (27.5 with the
+       linear rule, 17.5 when lane 1 steps). At the top of the range (60,
+       56 and 50 degrees for n = 2, 3 and 8) noise picks the pivot, and ψ
+       jumps once by 2s - 90 degrees (30, 22 and 10), at any block after
+       the recovery bound.
+     - high
+     - Not fixed in release 1.1 and listed in the plan's Known limits. The
+       rule needs a pivot that does not depend on lane order, for example
+       the lane with most others within an eighth, or a taper taken around
+       the linear mean.
+     - None. The ``phase_step`` run steps lane 0 alone only by 30, 90,
+       120 and 150 degrees. Its returns of lane 0 (steps 36 and 54) now
+       cost the other lanes 3 to 60 wrong decisions each, against 0 to 2,
+       within the bound.
+   * - The same dependence after a restart, where lane 0 gives the
+       reference, and after an all-lane step of more than 45 degrees, where
+       no lane is within an eighth and lane 0 is the pivot. With lane 0 off
+       by s from seven others, ψ settles s - 7(90 - s)/8 degrees from them
+       and stays (33.75 at s = 60, 71.25 at s = 80, against 7.5 and 10 with
+       the linear rule). Seven refiners carry the offset, and steps over 45
+       degrees set their slip flags.
+     - high
+     - Not fixed in release 1.1, with the finding above, and listed in the
+       plan's Known limits.
+     - None
+   * - The plan said a lane's pull falls to zero at the quarter turn. Its
+       step falls to ``d_p``, so the lane counts as a copy of the pivot,
+       and leaving n moves ψ by the pivot's noise against the others
+       divided by n. A lane at ``e_i = -16384`` is still counted.
+     - low
+     - Plan wording: the step falls back to ``d_p``. No change to the rule.
+     - plan, section Fusion
+   * - "Pulls the others by less than its step" held for the linear rule
+       too (s/n) and is false while the lane that moved is the pivot.
+     - low
+     - Plan wording: ψ moves by (90 - s)/n while another lane is the
+       pivot, in sections Fusion and Phase steps.
+     - plan, sections Fusion and Phase steps
+   * - Known limits named only the 180 degree case, from step 43. The run
+       also leaves lane 0 alone in the common phase during step 17 (150
+       degrees) and with lane 3's tapered share during step 35 (120
+       degrees), and lanes 3, 4 and 7 after step 65.
+     - low
+     - Plan wording: Known limits lists every such span of the run.
+     - ``phase_step`` run with the fusion's pivot and count printed by the
+       model
+   * - The round-trip table still gives cycles 10 to 13 for unwrap, signs,
+       common phase and smoothing. The taper adds a compare and a
+       subtraction per lane before the sum, and nothing says where.
+     - low
+     - The stage is split in two: branch, step and pivot in cycle 10,
+       offsets from the pivot and tapered steps in cycle 11. The table
+       gives both, and the round trip becomes 24 cycles of 32 (margin 8).
+     - latency probe on the patched RTL (``make eco-latency``), and the
+       ``violation`` run, whose block restarts fall beside the estimate's
+       arrival
+
+These cases held. The three parts of the step meet at ``e_i = ±8192``
+within one unit (8191, 8192, 8191 above the pivot's step), so 170 units of
+noise there move ψ by at most 170/n, and near the quarter turn by about the
+noise over n instead of a quarter turn over n (at most 5 degrees a block
+for n = 2 in the script, 48 with the linear rule). A step stays within
+-40,960 to 40,959, so 17 bits hold it and the sum of eight needs the 20
+bits given. All-lane steps, 180 degrees across the wrap included, give
+offsets near 0 from any pivot and never reach the taper. The step block of
+a lone step, which carries about half the step at cycle 32 and noise for a
+rank-deficient 180 degree step, now pulls ψ by at most an eighth of a turn
+over n. Outside the pivot case a lone step moves the other lanes by at most
+45/n degrees, under the 45 degrees that sets the slip flag, so the slip
+text holds. A window clear keeps ψ, and the decision-directed loop's
+budget is not touched by the fusion.

@@ -27,7 +27,7 @@ index 988772b..4aebca3 100644
      "timescale": "1ns/1ps",
      "instance": "dut.u_tracker_0"
 diff --git a/tb/cpr_model_pkg.sv b/tb/cpr_model_pkg.sv
-index c1d0cdc..128b300 100644
+index c1d0cdc..29e66e0 100644
 --- a/tb/cpr_model_pkg.sv
 +++ b/tb/cpr_model_pkg.sv
 @@ -100,6 +100,38 @@ package cpr_model_pkg;
@@ -124,6 +124,15 @@ index c1d0cdc..128b300 100644
      if (difference < -16384 || difference > 16383) return (half + 32768) & 16'hFFFF;
      return half;
    endfunction
+@@ -201,7 +261,7 @@ package cpr_model_pkg;
+   // PARTITION TIMING
+   // In cycles of the partition's input register
+ 
+-  localparam int ESTIMATE_ARRIVAL = 16;    // est_in register, after block cycle 63
++  localparam int ESTIMATE_ARRIVAL = 17;    // est_in register, after block cycle 63
+   localparam int ESTIMATE_LOAD = 7;        // inverse, from est_in to the pending estimate
+   localparam int SEGMENT_LEAD = 5;         // segment start, before its symbol's output register
+   localparam int CUT_NOTICE = 7;           // end of a cut block, after the new block cycle 0
 @@ -273,6 +333,7 @@ package cpr_model_pkg;
      int estimate_angle [LANES];
      int estimate_matrix [LANES][8];
@@ -149,7 +158,7 @@ index c1d0cdc..128b300 100644
        theta_previous[lane] = theta;
        c = cos_of(theta);
        s = sin_of(theta);
-@@ -676,12 +738,15 @@ package cpr_model_pkg;
+@@ -676,12 +738,16 @@ package cpr_model_pkg;
  
      function void fuse(int block);
        bit present [LANES];
@@ -162,12 +171,13 @@ index c1d0cdc..128b300 100644
 -      int difference;
 -      int difference_sum;
 +      int pivot;
++      int offset;
 +      int step;
 +      int step_sum;
        int phase;
        bit left_present;
        bit right_present;
-@@ -694,6 +759,7 @@ package cpr_model_pkg;
+@@ -694,6 +760,7 @@ package cpr_model_pkg;
        for (int i = 0; i < LANES; i++) begin
          present[i] = top_config.enable[i] && estimate_valid[i];
          if (present[i]) count++;
@@ -175,7 +185,7 @@ index c1d0cdc..128b300 100644
          if (previous_fused_block == ((block - 1) & 255) && top_config.enable[i] && delivered_previous[i] && !present[i])
            flag_missed[i] = 1;
          delivered_previous[i] = present[i];
-@@ -708,21 +774,40 @@ package cpr_model_pkg;
+@@ -708,21 +775,44 @@ package cpr_model_pkg;
          end
        end
  
@@ -212,17 +222,21 @@ index c1d0cdc..128b300 100644
 +      step_sum = 0;
 +      for (int i = 0; i < LANES; i++) begin
 +        if (!present[i]) continue;
-+        step = wrap16(unwrapped[i] - unwrapped[pivot]);
-+        if (step >= -16384 && step < 16384) begin
-+          step_sum += difference[pivot] + step;
-+          count++;
-+        end
++        offset = wrap16(unwrapped[i] - unwrapped[pivot]);
++        if (offset < -16384 || offset >= 16384) continue;
++
++        // Taper beyond an eighth of a turn
++        if (offset >= 8192) step = difference[pivot] + 16384 - offset;
++        else if (offset < -8192) step = difference[pivot] - 16384 - offset;
++        else step = difference[pivot] + offset;
++        step_sum += step;
++        count++;
 +      end
 +      phase = (reference_phase + ((step_sum * lane_table[count]) >>> 12)) & 16'hFFFF;
        common_phase = phase;
        common_known = 1;
  
-@@ -791,7 +876,10 @@ package cpr_model_pkg;
+@@ -791,7 +881,10 @@ package cpr_model_pkg;
        int ki;
        int w_re;
        int w_im;
@@ -233,7 +247,7 @@ index c1d0cdc..128b300 100644
        bit symbol_valid;
        int count_position;
        longint segment_cycle;
-@@ -893,12 +981,14 @@ package cpr_model_pkg;
+@@ -893,12 +986,14 @@ package cpr_model_pkg;
          accumulator[lane] = accumulator[lane] + ((256 * error) >>> kp) + integral[lane];
          if (delayed_pilot) begin
            pilot_product(j, z[0], z[1], w_re, w_im);
