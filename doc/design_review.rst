@@ -380,9 +380,10 @@ proposal or on its text.
        common phase and smoothing. The taper adds a compare and a
        subtraction per lane before the sum, and nothing says where.
      - low
-     - The stage is split in two: branch, step and pivot in cycle 10,
-       offsets from the pivot and tapered steps in cycle 11. The table
-       gives both, and the round trip becomes 24 cycles of 32 (margin 8).
+     - The stage is split in three: branches and steps in cycle 10, the
+       pivot in cycle 11, offsets from the pivot and tapered steps in cycle
+       12. The table gives each, and the round trip becomes 25 cycles of 32
+       (margin 7).
      - latency probe on the patched RTL (``make eco-latency``), and the
        ``violation`` run, whose block restarts fall beside the estimate's
        arrival

@@ -27,7 +27,7 @@ index 988772b..4aebca3 100644
      "timescale": "1ns/1ps",
      "instance": "dut.u_tracker_0"
 diff --git a/tb/cpr_model_pkg.sv b/tb/cpr_model_pkg.sv
-index c1d0cdc..29e66e0 100644
+index c1d0cdc..684ae64 100644
 --- a/tb/cpr_model_pkg.sv
 +++ b/tb/cpr_model_pkg.sv
 @@ -100,6 +100,38 @@ package cpr_model_pkg;
@@ -129,7 +129,7 @@ index c1d0cdc..29e66e0 100644
    // In cycles of the partition's input register
  
 -  localparam int ESTIMATE_ARRIVAL = 16;    // est_in register, after block cycle 63
-+  localparam int ESTIMATE_ARRIVAL = 17;    // est_in register, after block cycle 63
++  localparam int ESTIMATE_ARRIVAL = 18;    // est_in register, after block cycle 63
    localparam int ESTIMATE_LOAD = 7;        // inverse, from est_in to the pending estimate
    localparam int SEGMENT_LEAD = 5;         // segment start, before its symbol's output register
    localparam int CUT_NOTICE = 7;           // end of a cut block, after the new block cycle 0
