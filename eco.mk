@@ -7,13 +7,13 @@ ECO_SRC     := $(ECO_DIR)/src
 ECO_BUILD   := $(ECO_DIR)/tracker
 ECO_LOGS    := $(ECO_BUILD)/logs
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED  := rtl tb models tests constraints designs
+ECO_COPIED  := rtl tb models tests constraints designs views scripts flow tools Makefile $(wildcard *.mk)
 ECO_SDC     := $(ECO_SRC)/constraints/tracker_func.sdc
 ECO_RTL      = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' \
                  $(ECO_SRC)/designs/tracker.json))
 ECO_ENV      = BUILD_DIR=$(ECO_BUILD) FUNC_SDC=$(ECO_SDC) NETLIST=$(ECO_BUILD)/synth/tracker.v
 
-.PHONY: eco eco-source eco-synth eco-cones eco-cones-bad eco-frozen-table-bad eco-tracker eco-equiv eco-scan-shift eco-scan-shift-bad eco-clean
+.PHONY: eco eco-source eco-synth eco-cones eco-cones-bad eco-frozen-table-bad eco-tracker eco-equiv eco-scan-shift eco-scan-shift-bad eco-clean eco-top-synth eco-top-cones eco-top
 eco: eco-tracker
 
 # PATCHED SOURCES
@@ -60,7 +60,7 @@ eco_cones = $(PYTHON_EXE) scripts/eco_cones.py $(1) $(2) --layout $(3) --lef $(E
               --patch $(4) --report $(5) --patched $(ECO_INSTANCES)
 
 $(ECO_BUILD)/cones.stamp: $(ECO_BUILD)/synth/tracker.v $(BUILD)/route.odb .FORCE
-	$(call stamp,$(BUILD)/synth/tracker.v $(ECO_BUILD)/synth/tracker.v $(BUILD)/route.v scripts/eco_cones.py,$(EQUIV_LIBS))
+	$(call stamp,$(BUILD)/synth/tracker.v $(ECO_BUILD)/synth/tracker.v $(BUILD)/route.v scripts/eco_cones.py,$(EQUIV_LIBS) patched: $(ECO_INSTANCES))
 
 $(ECO_BUILD)/cones.txt: $(ECO_BUILD)/cones.stamp
 	@mkdir -p $(ECO_BUILD)/reports
@@ -78,7 +78,7 @@ eco-cones-bad: $(ECO_BUILD)/cones.txt
 
 # ECO ON THE ROUTED DATABASE
 # The frozen parasitics give the slack before the change.
-ECO_SCRIPTS := $(FLOW_COMMON) flow/tracker/eco_functional.tcl
+ECO_SCRIPTS := $(FLOW_COMMON) flow/tracker/eco_functional.tcl flow/eco_patch.tcl
 
 $(ECO_BUILD)/eco.stamp: $(ECO_BUILD)/cones.txt $(BUILD)/views/tracker.spef .FORCE
 	$(call stamp,$(ECO_BUILD)/cones.txt $(BUILD)/route.def $(BUILD)/views/tracker.spef $(ECO_SDC) $(ECO_SCRIPTS),$(ROUTER_VERSION))
@@ -152,3 +152,80 @@ eco-scan-shift-bad: $(ECO_SCAN_DIR)/tracker.v
 
 eco-clean:
 	rm -rf $(ECO_DIR)
+
+# TOP LEVEL
+# The top takes the partition's new views, and its own logic difference goes into release 1.0's
+# routed top database in the same way.
+ECO_TOP_BUILD   := $(ECO_DIR)/cpr_top
+ECO_TOP_LOGS    := $(ECO_TOP_BUILD)/logs
+ECO_TOP_RTL     := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+ECO_TOP_SDC     := $(ECO_SRC)/$(TOP_FUNC_SDC)
+ECO_VIEWS       := $(ECO_BUILD)/views
+ECO_TOP_ENV      = CPR_TOP_RESULTS=$(ECO_TOP_BUILD) CPR_TOP_NETLIST=$(ECO_TOP_BUILD)/synth/cpr_top.v \
+                   TRACKER_LEF=$(ECO_VIEWS)/tracker.lef TRACKER_VIEWS=$(ECO_VIEWS)
+ECO_TOP_INSTANCES := u_fusion
+
+$(ECO_TOP_BUILD)/synth.stamp: $(ECO_SRC)/applied $(ECO_VIEWS)/tracker.lef .FORCE
+	$(call stamp,$(ECO_TOP_RTL) $(ECO_TOP_SDC) $(SDC_HELPER) $(SYNTH_SCRIPT) $(ECO_VIEWS)/tracker_ss.lib views/cpr_pll_ss.lib,$(SYNTH_VERSION))
+
+$(ECO_TOP_BUILD)/synth/cpr_top.v: $(ECO_TOP_BUILD)/synth.stamp
+	@mkdir -p $(@D) $(ECO_TOP_LOGS)
+	rm -rf $(@D)/stages
+	MACRO_LIBS="$(ECO_VIEWS)/tracker_ss.lib views/cpr_pll_ss.lib" BLACKBOXES="tracker cpr_pll" \
+	  $(SYNTH_RUN) cpr_top $(@D) $(ECO_TOP_SDC) $(ECO_TOP_RTL) > $(ECO_TOP_LOGS)/synth.log 2>&1 || { tail -20 $(ECO_TOP_LOGS)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-6]' $(ECO_TOP_LOGS)/synth.log || true
+
+eco-top-synth: $(ECO_TOP_BUILD)/synth/cpr_top.v
+
+eco_top_cones = $(PYTHON_EXE) scripts/eco_cones.py $(1) $(2) --module cpr_top --layout $(3) \
+                  --lef $(ECO_LEFS) $(TRACKER_LEF) views/cpr_pll.lef --liberty $(EQUIV_LIBS) \
+                  --patch $(4) --report $(5) --patched $(ECO_TOP_INSTANCES)
+
+$(ECO_TOP_BUILD)/cones.stamp: $(ECO_TOP_BUILD)/synth/cpr_top.v $(TOP_BUILD)/final.gds .FORCE
+	$(call stamp,$(TOP_BUILD)/synth/cpr_top.v $(ECO_TOP_BUILD)/synth/cpr_top.v $(TOP_BUILD)/final.v $(TRACKER_LEF) scripts/eco_cones.py,$(EQUIV_LIBS) patched: $(ECO_TOP_INSTANCES))
+
+$(ECO_TOP_BUILD)/cones.txt: $(ECO_TOP_BUILD)/cones.stamp
+	@mkdir -p $(ECO_TOP_BUILD)/reports
+	$(call eco_top_cones,$(TOP_BUILD)/synth/cpr_top.v,$(ECO_TOP_BUILD)/synth/cpr_top.v,$(TOP_BUILD)/final.v,$@,$(ECO_TOP_BUILD)/reports/cones.rpt)
+
+eco-top-cones: $(ECO_TOP_BUILD)/cones.txt
+
+# The top's ECO starts from release 1.0's final database and its extraction.
+ECO_TOP_SCRIPTS := flow/cpr_top/libraries.tcl flow/cpr_top/shift_mode.tcl flow/cpr_top/eco_functional.tcl flow/eco_patch.tcl
+
+$(ECO_TOP_BUILD)/eco.stamp: $(ECO_TOP_BUILD)/cones.txt $(FLAT_DIR)/cpr_top.spef .FORCE
+	$(call stamp,$(ECO_TOP_BUILD)/cones.txt $(TOP_BUILD)/final.def $(FLAT_DIR)/cpr_top.spef $(ECO_TOP_SDC) $(ECO_SRC)/$(TOP_SHIFT_SDC) \
+	  $(ECO_VIEWS)/tracker_ss.lib $(ECO_VIEWS)/tracker_ff.lib $(ECO_TOP_SCRIPTS),$(ROUTER_VERSION))
+
+$(ECO_TOP_BUILD)/eco.odb: $(ECO_TOP_BUILD)/eco.stamp
+	@mkdir -p $(ECO_TOP_LOGS)
+	$(ECO_TOP_ENV) ECO_DB=$(TOP_BUILD)/final.odb ECO_SPEF=$(FLAT_DIR)/cpr_top.spef ECO_PATCH=$(ECO_TOP_BUILD)/cones.txt \
+	  ECO_SDC=$(ECO_TOP_SDC) $(ROUTER_RUN) -log $(ECO_TOP_LOGS)/eco.log flow/cpr_top/eco_functional.tcl > /dev/null
+	@cat $(ECO_TOP_BUILD)/reports/eco_summary.rpt
+
+# From the ECO stage on, the top's own rules finish, extract and write the views, and the own checks
+# run on the ECO's databases of both levels. Make takes the ECO stage's database as it stands.
+ECO_TOP_MAKE = $(MAKE) -o $(ECO_TOP_BUILD)/eco.odb -o $(ECO_BUILD)/route.odb \
+                 TOP_BUILD=$(ECO_TOP_BUILD) PARTITION_BUILD=$(ECO_BUILD) TEST_BUILD=$(ECO_DIR)/tests
+
+# The top configuration's [frozen] table.
+$(ECO_TOP_BUILD)/frozen.toml: $(ECO_TOP_BUILD)/eco.odb scripts/eco_frozen_table.py
+	$(PYTHON_EXE) scripts/eco_frozen_table.py $(TOP_BUILD)/final.def $(ECO_TOP_BUILD)/reports/eco_removed.txt $@
+
+eco-top: $(ECO_TOP_BUILD)/eco.odb $(ECO_TOP_BUILD)/frozen.toml $(ECO_VIEWS)/tracker.lef
+	$(ECO_TOP_MAKE) top-finish top-views top-spef
+
+# OWN CHECKS ON THE ECO
+# Flat timing, clock targets, top scan shift, SLVT share and keep-out run on the ECO's databases of
+# both levels. The RTL checks (latency probe, four-state reset check, model check and strobe check)
+# run in the patched copy of the sources, with a build folder of its own there.
+ECO_LAYOUT_CHECKS := top-flat-timing top-clock-targets top-scan-shift vt-share top-check-keepout
+ECO_RTL_CHECKS    := latency xcheck model-check strobe-check
+
+$(addprefix eco-,$(ECO_LAYOUT_CHECKS)): eco-%: eco-top
+	$(ECO_TOP_MAKE) $*
+
+$(addprefix eco-,$(ECO_RTL_CHECKS)): eco-%: $(ECO_SRC)/applied
+	$(MAKE) -C $(ECO_SRC) $*
+
+.PHONY: $(addprefix eco-,$(ECO_LAYOUT_CHECKS) $(ECO_RTL_CHECKS))

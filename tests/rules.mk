@@ -49,7 +49,7 @@ xcheck-bad:
 
 # SLVT SHARE
 vt-share:
-	$(PYTHON_EXE) scripts/vt_share.py build/cpr_top/final.v build/tracker/final.v
+	$(PYTHON_EXE) scripts/vt_share.py $(TOP_BUILD)/final.v $(PARTITION_BUILD)/final.v
 
 # The partition of this case is 40% SLVT, while the whole chip stays under the limit.
 vt-share-bad:
@@ -62,8 +62,8 @@ vt-share-bad:
 # The kit's cell models are RVT only, so both netlist copies take every cell as its RVT twin. The top
 # chains are traced in the intact netlist, and the bad case keeps those lengths.
 TOP_SCAN_DIR       := $(TEST_BUILD)/top_scan
-TOP_SCAN_NETLIST   := build/cpr_top/final.v
-TOP_SCAN_PARTITION := build/tracker/final.v
+TOP_SCAN_NETLIST   := $(TOP_BUILD)/final.v
+TOP_SCAN_PARTITION := $(PARTITION_BUILD)/final.v
 TOP_SCAN_SOURCES   := models/pll_model_pkg.sv models/cpr_pll_model.sv \
                       models/fakeregfile_128x64.v models/fakeregfile_64x64.v tests/scan/top_shift_tb.sv
 RVT_TWINS          := sed 's/_ASAP7_75t_\(L\|SL\)\b/_ASAP7_75t_R/g'

@@ -10,7 +10,8 @@ TOP_RTL := rtl/cpr_pkg.sv rtl/cpr_tables_pkg.sv \
            rtl/cpr_pll.sv rtl/tracker.sv rtl/cpr_top.sv
 TOP_FUNC_SDC  := constraints/cpr_top_func.sdc
 TOP_SHIFT_SDC := constraints/cpr_top_shift.sdc
-TRACKER_VIEWS ?= build/tracker/views
+PARTITION_BUILD ?= build/tracker
+TRACKER_VIEWS ?= $(PARTITION_BUILD)/views
 TRACKER_LEF   := $(TRACKER_VIEWS)/tracker.lef
 TRACKER_LIB   := $(TRACKER_VIEWS)/tracker_ss.lib
 TRACKER_LIBS  := $(TRACKER_LIB) $(TRACKER_VIEWS)/tracker_ff.lib
@@ -114,7 +115,7 @@ top-eco: $(TOP_BUILD)/eco.odb
 
 # FINAL DATABASE, NETLIST AND GDS
 # The partitions' layout comes from their own GDS, and the PLL stays a black box without one.
-TRACKER_GDS := build/tracker/final.gds
+TRACKER_GDS := $(PARTITION_BUILD)/final.gds
 
 $(TOP_BUILD)/finish.stamp: $(TOP_BUILD)/eco.odb .FORCE
 	$(call stamp,$(TOP_BUILD)/eco.def $(TRACKER_GDS) $(TRACKER_LEF) flow/cpr_top/finish.tcl scripts/merge_top_gds.py,$(ROUTER_VERSION))
@@ -179,14 +180,14 @@ $(FLAT_DIR)/cpr_top.spef: $(TOP_BUILD)/final.gds scripts/extract_spef.tcl
 	@mkdir -p $(@D)
 	SPEF_DEF=$(TOP_BUILD)/final.def SPEF_LEFS="$(TOP_SPEF_LEFS)" SPEF_OUT=$@ $(SPEF_RUN) > $(TOP_LOGS)/spef.log 2>&1
 
-$(FLAT_DIR)/tracker.spef: build/tracker/views/tracker.spef
+$(FLAT_DIR)/tracker.spef: $(PARTITION_BUILD)/views/tracker.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
 top-spef: $(FLAT_DIR)/cpr_top.spef $(FLAT_DIR)/tracker.spef
 
 # FLAT TIMING AND CLOCK TARGETS
-FLAT_ENV = FLAT_TOP_NETLIST=$(TOP_BUILD)/final.v FLAT_PARTITION_NETLIST=build/tracker/final.v \
+FLAT_ENV = FLAT_TOP_NETLIST=$(TOP_BUILD)/final.v FLAT_PARTITION_NETLIST=$(PARTITION_BUILD)/final.v \
            FLAT_TOP_SPEF=$(FLAT_DIR)/cpr_top.spef FLAT_PARTITION_SPEF=$(FLAT_DIR)/tracker.spef FLAT_REPORTS=$(FLAT_DIR)
 FLAT_LINES := '^(flat|clock|insertion|clk_to|FAIL)'
 
