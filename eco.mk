@@ -51,9 +51,11 @@ ECO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_22
               asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
               fakeregfile_128x64.lef fakeregfile_64x64.lef)
 
-# Instances whose RTL the patches change. A cone elsewhere that synthesis mapped anew and the prover
-# leaves open keeps the layout's logic, and the equivalence check of the final netlist proves it.
-ECO_INSTANCES := u_refiner u_correlator
+# Instances whose cones the prover may leave open and the layout then keeps. None: a cone that
+# synthesis mapped anew and the prover leaves open is taken from the new synthesis, since the
+# sign-off's equivalence check could not decide such cones either (223 registers, multipliers of the
+# corrector and the interpolator's inverse).
+ECO_INSTANCES :=
 
 # $(1) frozen netlist, $(2) new netlist, $(3) layout netlist, $(4) patch, $(5) report
 eco_cones = $(PYTHON_EXE) scripts/eco_cones.py $(1) $(2) --layout $(3) --lef $(ECO_LEFS) --liberty $(EQUIV_LIBS) \
@@ -163,7 +165,7 @@ ECO_TOP_SDC     := $(ECO_SRC)/$(TOP_FUNC_SDC)
 ECO_VIEWS       := $(ECO_BUILD)/views
 ECO_TOP_ENV      = CPR_TOP_RESULTS=$(ECO_TOP_BUILD) CPR_TOP_NETLIST=$(ECO_TOP_BUILD)/synth/cpr_top.v \
                    TRACKER_LEF=$(ECO_VIEWS)/tracker.lef TRACKER_VIEWS=$(ECO_VIEWS)
-ECO_TOP_INSTANCES := u_fusion
+ECO_TOP_INSTANCES :=
 
 $(ECO_TOP_BUILD)/synth.stamp: $(ECO_SRC)/applied $(ECO_VIEWS)/tracker.lef .FORCE
 	$(call stamp,$(ECO_TOP_RTL) $(ECO_TOP_SDC) $(SDC_HELPER) $(SYNTH_SCRIPT) $(ECO_VIEWS)/tracker_ss.lib views/cpr_pll_ss.lib,$(SYNTH_VERSION))
