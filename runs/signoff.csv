@@ -28,3 +28,19 @@ tracker,setup_slack_ns,0.026659
 tracker,synth_cells,27827
 tracker,timed_endpoints,12124
 tracker,wire_length_um,1.3282e+05
+tracker_eco,bench_dd_loop_cycles,7
+tracker_eco,bench_phase_step_late_errors,0
+tracker_eco,bench_phase_step_recovery_cycles,111
+tracker_eco,bench_symbols_per_cycle,2
+tracker_eco,cell_area_um2,4642.48
+tracker_eco,core_area_um2,8474.71
+tracker_eco,die_area_um2,8902.31
+tracker_eco,excepted_endpoints,0
+tracker_eco,exceptions,2
+tracker_eco,hold_slack_ns,0.008319
+tracker_eco,period_ns,1
+tracker_eco,power_mw,26.1966
+tracker_eco,setup_slack_ns,0.029391
+tracker_eco,synth_cells,29704
+tracker_eco,timed_endpoints,12730
+tracker_eco,wire_length_um,161646
