@@ -1,7 +1,8 @@
 # SIGN-OFF
 # Every level is built from its sources to GDS, judged by the sign-off command, and then held to
 # the targets that the command does not measure. The command runs once for each configuration, the
-# four of them side by side (SIGNOFF_JOBS checks each) as soon as their layouts stand. A failing step
+# four of them side by side (SIGNOFF_JOBS checks each) as soon as their layouts stand. The partition
+# comes first, since the top is synthesized against its views. A failing step
 # does not stop the others, and the last step fails if any did.
 SIGNOFF_OUT  := build/signoff
 SIGNOFF_LOG  := $(SIGNOFF_OUT)/summary.txt
@@ -35,6 +36,7 @@ signoff-levels: signoff-tracker signoff-cpr_top signoff-tracker_eco signoff-cpr_
 signoff::
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_LOG)
+	$(MAKE) views finish
 	-$(MAKE) -j 4 signoff-levels
 	-for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; echo "$$check: $$?" >> $(SIGNOFF_LOG); \
