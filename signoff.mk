@@ -1,9 +1,10 @@
 # SIGN-OFF
 # Every level is built from its sources to GDS, judged by the sign-off command, and then held to
-# the targets that the command does not measure. The command runs once for each configuration, the
-# four of them side by side (SIGNOFF_JOBS checks each) as soon as their layouts stand. The partition
-# comes first, since the top is synthesized against its views. A failing step
-# does not stop the others, and the last step fails if any did.
+# the targets that the command does not measure. The command runs once for each configuration, with
+# SIGNOFF_JOBS checks each, the partitions' two side by side and then the tops' two. A top's run
+# needs its partition's report (level check and partition power), and the top is synthesized against
+# the partition's views, so the partition is laid out first. A failing step does not stop the
+# others, and the last step fails if any did.
 SIGNOFF_OUT  := build/signoff
 SIGNOFF_LOG  := $(SIGNOFF_OUT)/summary.txt
 SIGNOFF_JOBS ?= 4
@@ -22,13 +23,13 @@ signoff_level = -signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOF
 signoff-tracker: views finish
 	$(call signoff_level,tracker)
 
-signoff-cpr_top: top-finish top-views
+signoff-cpr_top: top-finish top-views signoff-tracker
 	$(call signoff_level,cpr_top)
 
 signoff-tracker_eco: eco-tracker
 	$(call signoff_level,tracker_eco)
 
-signoff-cpr_top_eco: eco-top
+signoff-cpr_top_eco: eco-top signoff-tracker_eco
 	$(call signoff_level,cpr_top_eco)
 
 signoff-levels: signoff-tracker signoff-cpr_top signoff-tracker_eco signoff-cpr_top_eco
