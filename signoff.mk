@@ -9,7 +9,7 @@ SIGNOFF_OUT  := build/signoff
 SIGNOFF_LOG  := $(SIGNOFF_OUT)/summary.txt
 SIGNOFF_JOBS ?= 4
 
-OWN_CHECKS := check-floorplan check-placed scan-shift top-scan-shift top-flat-timing top-clock-targets latency xcheck vt-share \
+OWN_CHECKS = check-floorplan check-placed scan-shift top-scan-shift top-flat-timing top-clock-targets latency xcheck vt-share \
               check-floorplan-bad check-placed-bad scan-shift-bad top-scan-shift-bad top-flat-timing-without-spef \
               top-clock-targets-tight latency-bad xcheck-bad vt-share-bad top-check-keepout top-check-keepout-bad \
               model-check model-check-bad strobe-check strobe-check-bad \
