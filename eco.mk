@@ -218,11 +218,11 @@ eco-top: $(ECO_TOP_BUILD)/eco.odb $(ECO_TOP_BUILD)/frozen.toml $(ECO_VIEWS)/trac
 	$(ECO_TOP_MAKE) top-finish top-views top-spef
 
 # OWN CHECKS ON THE ECO
-# Flat timing, clock targets, top scan shift, SLVT share and keep-out run on the ECO's databases of
-# both levels. The RTL checks (latency probe, four-state reset check, model check and strobe check)
-# run in the patched copy of the sources, with a build folder of its own there.
-ECO_LAYOUT_CHECKS := top-flat-timing top-clock-targets top-scan-shift vt-share top-check-keepout
-ECO_RTL_CHECKS    := latency xcheck model-check strobe-check
+# Flat timing, clock targets, top scan shift, SLVT share, keep-out and the model check run on the
+# ECO's databases of both levels. The RTL checks (latency probe, four-state reset check and strobe
+# check) run in the patched copy of the sources, with a build folder of its own there.
+ECO_LAYOUT_CHECKS := top-flat-timing top-clock-targets top-scan-shift vt-share top-check-keepout model-check
+ECO_RTL_CHECKS    := latency xcheck strobe-check
 
 $(addprefix eco-,$(ECO_LAYOUT_CHECKS)): eco-%: eco-top
 	$(ECO_TOP_MAKE) $*
