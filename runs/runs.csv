@@ -14,3 +14,6 @@ cpr_top-07,cpr_top,eco,0.075,0.000,0.011,1,0,4893.0,35617,2026-12-23 dc986eb
 signoff-clean-01,tracker,route,0.021,0.000,0.010,1,0,4622.6,29994,2026-12-23 f53da2e
 signoff-clean-01,cpr_top,eco,0.075,0.000,0.011,1,0,4893.0,35617,2026-12-23 f53da2e
 eco-tracker-01,tracker,eco,-0.094,-6.884,0.009,20,0,4451.2,32812,2026-12-23 0c45b93-dirty
+eco-tracker-02,tracker,eco,0.021,0.000,0.008,84,0,4642.5,35564,2026-12-23 16b1130
+signoff-clean-02,tracker,route,0.021,0.000,0.010,1,0,4622.6,29994,2026-12-24 03cfb63
+signoff-clean-02,tracker_eco,eco,0.021,0.000,0.008,84,0,4642.5,35564,2026-12-24 03cfb63
