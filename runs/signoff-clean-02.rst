@@ -77,6 +77,7 @@ and the bad cases of the ECO's scripts.
 The ECO's own checks on the patched RTL and on the ECO's top were left out
 of the loop by a fault in ``signoff.mk`` (the list was expanded before
 ``eco.mk`` defines it, fixed in commit 2b6afdb). The RTL checks were run
-afterwards on this build: ``make eco-latency`` and ``make eco-xcheck``
-passed (round trip 25 cycles, loop 7). ``make eco-model-check`` and the
+afterwards on this build: ``make eco-latency``, ``make eco-xcheck`` and
+``make eco-strobe-check`` (all twelve runs, ``phase_step`` included) passed,
+with a round trip of 25 cycles and a loop of 7. ``make eco-model-check`` and the
 ECO's layout checks need the top's ECO database and cannot run.
