@@ -27,8 +27,11 @@ The release 1.0 levels came out as in signoff-clean-01 to the figure (setup
 The top's two failures came from running it beside the partition's sign-off:
 its level check and the partitions' share of its power read the partition's
 report, which did not exist yet. The same configuration was run again on
-this build once the partition's report stood (below), and ``signoff.mk`` now
-judges a top after its partition (commit a10e92a).
+this build once the partition's report stood, and passed::
+
+    SIGNOFF PASS cpr_top: 31 passed; not applicable: frozen, antenna, faults
+
+``signoff.mk`` now judges a top after its partition (commit a10e92a).
 
 The top's ECO stage stopped: its detailed route ended with 720 violations
 in the channel above the PLL's halo, and the repair on extracted routes
