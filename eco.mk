@@ -231,3 +231,36 @@ $(addprefix eco-,$(ECO_RTL_CHECKS)): eco-%: $(ECO_SRC)/applied
 	$(MAKE) -C $(ECO_SRC) $*
 
 .PHONY: $(addprefix eco-,$(ECO_LAYOUT_CHECKS) $(ECO_RTL_CHECKS))
+
+# MUTANT PROOF
+# Sign-off's mutation test inverts u_correlator.cross_real[26] at the register's Q. A twin register
+# with that inversion is bound into the patched correlator, and k-induction from a reset in the first
+# cycle proves that at run step 11, the one step that takes far_branch into state, the twin reads as
+# cross_real and gives the same far_branch. The job names the patched copy by its path from the top
+# folder, so it runs from there.
+MUTANT_DIR     := $(ECO_DIR)/mutant_proof
+MUTANT_JOB     := tests/mutant_proof/cross_real_twin.sby
+MUTANT_SECONDS := 600
+
+# $(1) task
+mutant_run = timeout $(MUTANT_SECONDS) sby -f -d $(MUTANT_DIR)/$(1) $(MUTANT_JOB) $(1) > $(MUTANT_DIR)/$(1).log 2>&1
+
+eco-mutant-proof: $(ECO_SRC)/applied
+	@mkdir -p $(MUTANT_DIR)
+	@$(call mutant_run,proof) || { tail -20 $(MUTANT_DIR)/proof.log; exit 1; }
+	@grep -E 'summary: (engine_0|successful)|DONE' $(MUTANT_DIR)/proof.log
+	@grep -q 'DONE (PASS, rc=0)' $(MUTANT_DIR)/proof.log
+
+# The inverted Q in the hold path flips the twin every cycle, so after step 4 its read differs at
+# even steps and the same properties at step 10 must fail induction. Step 10 lies over 60 cycles
+# after reset, beyond the base case, so the job ends UNKNOWN with the induction's counterexample.
+eco-mutant-proof-bad: $(ECO_SRC)/applied
+	@mkdir -p $(MUTANT_DIR)
+	@$(call mutant_run,bad); test $$? -eq 4 || { tail -20 $(MUTANT_DIR)/bad.log; exit 1; }
+	@grep -E 'summary: (engine_0|  failed)|DONE' $(MUTANT_DIR)/bad.log
+	@grep -q 'returned pass for basecase' $(MUTANT_DIR)/bad.log
+	@grep -q 'returned FAIL for induction' $(MUTANT_DIR)/bad.log
+	@grep -q 'failed assertion .* at cross_real_twin.sv' $(MUTANT_DIR)/bad.log
+	@grep -q 'DONE (UNKNOWN, rc=4)' $(MUTANT_DIR)/bad.log
+
+.PHONY: eco-mutant-proof eco-mutant-proof-bad

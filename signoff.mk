@@ -13,7 +13,7 @@ OWN_CHECKS = check-floorplan check-placed scan-shift top-scan-shift top-flat-tim
               check-floorplan-bad check-placed-bad scan-shift-bad top-scan-shift-bad top-flat-timing-without-spef \
               top-clock-targets-tight latency-bad xcheck-bad vt-share-bad top-check-keepout top-check-keepout-bad \
               model-check model-check-bad strobe-check strobe-check-bad \
-              eco-equiv eco-scan-shift eco-scan-shift-bad eco-cones-bad eco-frozen-table-bad \
+              eco-equiv eco-scan-shift eco-scan-shift-bad eco-cones-bad eco-frozen-table-bad eco-mutant-proof eco-mutant-proof-bad \
               $(addprefix eco-,$(ECO_LAYOUT_CHECKS) $(ECO_RTL_CHECKS))
 
 # $(1) configuration
