@@ -9,6 +9,7 @@ SYNTH_SUMMARY  = grep -h -E 'FLOW-04[06]'
 ROUTER        := laypnr
 ROUTER_RUN     = $(ROUTER) -no_init -no_splash -threads $(THREADS) -exit
 ROUTER_VERSION = $(shell $(ROUTER) -version)
+ROUTER_HOOKS  := tools/router_hooks.tcl
 
 # SIMULATION
 SIMULATOR     := poppy
