@@ -80,7 +80,7 @@ eco-cones-bad: $(ECO_BUILD)/cones.txt
 
 # ECO ON THE ROUTED DATABASE
 # The frozen parasitics give the slack before the change.
-ECO_SCRIPTS := $(FLOW_COMMON) flow/tracker/eco_functional.tcl flow/eco_patch.tcl
+ECO_SCRIPTS := $(FLOW_COMMON) flow/tracker/eco_functional.tcl flow/eco_patch.tcl $(ROUTER_HOOKS)
 
 $(ECO_BUILD)/eco.stamp: $(ECO_BUILD)/cones.txt $(BUILD)/views/tracker.spef .FORCE
 	$(call stamp,$(ECO_BUILD)/cones.txt $(BUILD)/route.def $(BUILD)/views/tracker.spef $(ECO_SDC) $(ECO_SCRIPTS),$(ROUTER_VERSION))
@@ -88,7 +88,7 @@ $(ECO_BUILD)/eco.stamp: $(ECO_BUILD)/cones.txt $(BUILD)/views/tracker.spef .FORC
 $(ECO_BUILD)/route.odb: $(ECO_BUILD)/eco.stamp
 	@mkdir -p $(ECO_LOGS)
 	$(ECO_ENV) ECO_DB=$(BUILD)/route.odb ECO_SPEF=$(BUILD)/views/tracker.spef ECO_PATCH=$(ECO_BUILD)/cones.txt \
-	  $(ROUTER_RUN) -log $(ECO_LOGS)/eco.log flow/tracker/eco_functional.tcl > /dev/null
+	  ECO_HOOKS=$(ROUTER_HOOKS) $(ROUTER_RUN) -log $(ECO_LOGS)/eco.log flow/tracker/eco_functional.tcl > /dev/null
 	@cat $(ECO_BUILD)/reports/eco_summary.rpt
 
 # FINAL DATABASE, NETLIST AND GDS
@@ -193,7 +193,8 @@ $(ECO_TOP_BUILD)/cones.txt: $(ECO_TOP_BUILD)/cones.stamp
 eco-top-cones: $(ECO_TOP_BUILD)/cones.txt
 
 # The top's ECO starts from release 1.0's final database and its extraction.
-ECO_TOP_SCRIPTS := flow/cpr_top/libraries.tcl flow/cpr_top/shift_mode.tcl flow/cpr_top/eco_functional.tcl flow/eco_patch.tcl
+ECO_TOP_SCRIPTS := flow/cpr_top/libraries.tcl flow/cpr_top/shift_mode.tcl flow/cpr_top/eco_functional.tcl flow/eco_patch.tcl \
+                   $(ROUTER_HOOKS)
 
 $(ECO_TOP_BUILD)/eco.stamp: $(ECO_TOP_BUILD)/cones.txt $(FLAT_DIR)/cpr_top.spef .FORCE
 	$(call stamp,$(ECO_TOP_BUILD)/cones.txt $(TOP_BUILD)/final.def $(FLAT_DIR)/cpr_top.spef $(ECO_TOP_SDC) $(ECO_SRC)/$(TOP_SHIFT_SDC) \
@@ -202,7 +203,7 @@ $(ECO_TOP_BUILD)/eco.stamp: $(ECO_TOP_BUILD)/cones.txt $(FLAT_DIR)/cpr_top.spef 
 $(ECO_TOP_BUILD)/eco.odb: $(ECO_TOP_BUILD)/eco.stamp
 	@mkdir -p $(ECO_TOP_LOGS)
 	$(ECO_TOP_ENV) ECO_DB=$(TOP_BUILD)/final.odb ECO_SPEF=$(FLAT_DIR)/cpr_top.spef ECO_PATCH=$(ECO_TOP_BUILD)/cones.txt \
-	  ECO_SDC=$(ECO_TOP_SDC) $(ROUTER_RUN) -log $(ECO_TOP_LOGS)/eco.log flow/cpr_top/eco_functional.tcl > /dev/null
+	  ECO_SDC=$(ECO_TOP_SDC) ECO_HOOKS=$(ROUTER_HOOKS) $(ROUTER_RUN) -log $(ECO_TOP_LOGS)/eco.log flow/cpr_top/eco_functional.tcl > /dev/null
 	@cat $(ECO_TOP_BUILD)/reports/eco_summary.rpt
 
 # From the ECO stage on, the top's own rules finish, extract and write the views, and the own checks
@@ -216,6 +217,17 @@ $(ECO_TOP_BUILD)/frozen.toml: $(ECO_TOP_BUILD)/eco.odb scripts/eco_frozen_table.
 
 eco-top: $(ECO_TOP_BUILD)/eco.odb $(ECO_TOP_BUILD)/frozen.toml $(ECO_VIEWS)/tracker.lef
 	$(ECO_TOP_MAKE) top-finish top-views top-spef
+
+# HAND-OFF OF THE ECO
+# The collection of make handoff, taken from the ECO's databases of both levels into a folder of its
+# own. Make takes both levels' final databases as they stand.
+ECO_HANDOFF := $(ECO_DIR)/handoff
+
+eco-handoff: eco-top
+	$(ECO_TOP_MAKE) -o $(ECO_BUILD)/final.gds -o $(ECO_BUILD)/finish.stamp handoff \
+	  BUILD=$(ECO_BUILD) HANDOFF=$(ECO_HANDOFF) HANDOFF_SDC=$(ECO_DIR)/handoff_sdc
+
+.PHONY: eco-handoff
 
 # OWN CHECKS ON THE ECO
 # Flat timing, clock targets, top scan shift, SLVT share, keep-out and the model check run on the

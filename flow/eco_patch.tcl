@@ -1,3 +1,7 @@
+# Steps that only the router has come from its hook file (tools/README.rst).
+source $::env(ECO_HOOKS)
+if {![info exists eco_place_args]} { set eco_place_args -skip_io }
+
 # CELLS AND NETS AS ROUTED
 remove_fillers
 proc is_physical {inst} {
@@ -424,9 +428,29 @@ proc legalize_new_cells {} {
 }
 # The mean places draw the new cells of one cone together, so they are spread by a global placement
 # in which every old cell is held, and only then legalized.
+# A level may name boxes that new cells keep clear of, where release 1.0's routes were already
+# crowded. They hold through every placement of the stage.
+set eco_blockages {}
+if {[info exists eco_keep_clear]} {
+  foreach box $eco_keep_clear {
+    lassign [lmap value $box { ord::microns_to_dbu $value }] x1 y1 x2 y2
+    lappend eco_blockages [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+  }
+}
 set held [lock_old_cells]
-global_placement -incremental -density $eco_density -skip_io
+proc port_places {} {
+  global block
+  lmap bterm [$block getBTerms] {
+    set box [$bterm getBBox]
+    list [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+set port_places [port_places]
+global_placement -incremental -density $eco_density {*}$eco_place_args
 foreach inst $held { $inst setPlacementStatus PLACED }
+if {$port_places ne [port_places]} {
+  error "eco: global placement moved a port"
+}
 legalize_new_cells
 
 # SCAN
@@ -628,6 +652,7 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 foreach inst [$block getInsts] {
   if {![dict exists $as_routed [$inst getName]]} { dict set new_names [$inst getName] 1 }
 }
+foreach blockage $eco_blockages { odb::dbBlockage_destroy $blockage }
 check_placement
 
 # REROUTE
@@ -689,11 +714,21 @@ for {set round 0} {$round < 3 && [check_antennas -report_file $reports/eco_anten
   route_patch
 }
 
+# Markers that the detailed route left, if any, are mended before the extraction, which keeps no
+# parasitics while wires short.
+set drc_file [open $reports/eco_drc.rpt]
+set route_markers [regexp -all -line {^\s*violation type} [read $drc_file]]
+close $drc_file
+puts "eco: $route_markers markers after detailed route"
+if {$route_markers > 0} {
+  puts "eco: [eco_mend_route] markers after mending"
+}
+
 # ROUTED REPAIR
 # The last setup misses are repaired on extracted routes, with every old cell and net held again.
 foreach object $held { $object setDoNotTouch 1 }
 foreach inst $locked { $inst setPlacementStatus LOCKED }
-repair_routed_timing -extract_args "-ext_model_file $platform/rcx_patterns.rules" -hold_margin $hold_margin -more_rounds
+eco_routed_repair $platform $hold_margin
 foreach object $held { $object setDoNotTouch 0 }
 foreach inst $locked { $inst setPlacementStatus PLACED }
 set antenna_count [check_antennas -report_file $reports/eco_antenna.rpt]

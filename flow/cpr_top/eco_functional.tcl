@@ -39,6 +39,25 @@ puts "eco slack before (ps): $slack_before"
 # Only the clk_core chains hold flops of the fusion engine.
 set chain_ports {33 34 35}
 set eco_density 0.50
+
+# NEW CELLS AROUND THE PLL
+# A new cell whose connections lie on both sides of the PLL starts inside its keep-out and is pushed
+# to the nearest edge, so new cells piled up at the keep-out's north corners, where the clock trunk
+# above the halo leaves a gcell three to five tracks. New cells keep clear of a 5 um ring around the
+# north part of the keep-out, which moves the pile to gcells of full capacity. An 8 um ring pushed
+# them far enough to leave more violations (run eco-top-02).
+set halo 10.0
+set ring 5
+set pll_box [[$block findInst u_pll] getBBox]
+lassign [lmap value [list [$pll_box xMin] [$pll_box xMax] [$pll_box yMax]] { ord::dbu_to_microns $value }] pll_left pll_right pll_top
+set keep_left [expr {$pll_left - $halo}]
+set keep_right [expr {$pll_right + $halo}]
+set keep_top [expr {$pll_top + $halo}]
+set eco_keep_clear [list \
+  [list [expr {$keep_left - $ring}] [expr {$keep_top - 3 * $ring}] $keep_left [expr {$keep_top + $ring}]] \
+  [list $keep_right [expr {$keep_top - 3 * $ring}] [expr {$keep_right + $ring}] [expr {$keep_top + $ring}]] \
+  [list $keep_left $keep_top $keep_right [expr {$keep_top + $ring}]]]
+set eco_place_args -routability_driven
 proc eco_save {} {
   global results
   write_db $results/eco.odb
