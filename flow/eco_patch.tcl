@@ -567,27 +567,41 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 
 # OLD DRIVERS, NEW LOADS
 # An old cell is held at its size, so a net that it drives and that gained data loads of new cells
-# hands those loads to a new buffer beside them. The old cell then sees one more input pin, and
+# hands those loads to a new buffer beside them. Where a level gives a reach and a new load lies
+# farther from the driver, the buffer stands beside the driver instead, so that the old wire keeps
+# its length and the new buffer drives the long one. The old cell then sees one more input pin, and
 # repair may size the buffer and add to it. Clock and scan enable pins keep their nets, while a scan
-# input takes the buffer too, which gives hold repair a net of its own to pad. Old cells are
+# input takes the buffer too, which gives hold repair a net of its own to pad. A level may hand scan
+# enable pins to the buffer as well, where new flops crowd an old scan enable net. Old cells are
 # locked meanwhile, so that only the buffers are legalized.
 set split_locked [lock_old_cells]
 set split_buffers 0
+set split_kept_pins {CLK SE}
+if {[info exists eco_split_scan_enable] && $eco_split_scan_enable} { set split_kept_pins CLK }
 foreach net [$block getNets] {
   if {![dict exists $wired_before [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [dict exists $new_names [[$driver getInst] getName]]} continue
   set loads {}
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set far 0
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE}} continue
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in $split_kept_pins} continue
     set inst_name [[$iterm getInst] getName]
     if {![dict exists $new_names $inst_name]} continue
     lappend loads [get_pins [string map {[ \\[ ] \\]} $inst_name]/[[$iterm getMTerm] getName]]
+    lassign [[$iterm getInst] getLocation] x y
+    set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
   }
   if {[llength $loads] == 0} continue
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads \
-    -buffer_name eco_split_$split_buffers -net_name eco_split_net_$split_buffers
-  dict set new_names eco_split_$split_buffers 1
+  set place {}
+  if {[info exists eco_split_reach] && $far > [ord::microns_to_dbu $eco_split_reach]} {
+    set place [list -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]]]
+  }
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads {*}$place \
+                -buffer_name eco_split_$split_buffers -net_name eco_split_net_$split_buffers]
+  if {[catch {$buffer getName} name]} { set name [get_full_name $buffer] }
+  dict set new_names $name 1
   incr split_buffers
 }
 puts "eco: $split_buffers old nets hand their new loads to a buffer"
@@ -714,13 +728,21 @@ for {set round 0} {$round < 3 && [check_antennas -report_file $reports/eco_anten
   route_patch
 }
 
-# Markers that the detailed route left, if any, are mended before the extraction, which keeps no
-# parasitics while wires short.
-set drc_file [open $reports/eco_drc.rpt]
-set route_markers [regexp -all -line {^\s*violation type} [read $drc_file]]
-close $drc_file
-puts "eco: $route_markers markers after detailed route"
-if {$route_markers > 0} {
+# Markers that the detailed route left, if any, get one more route, which goes on from the wires,
+# and are then mended before the extraction, which keeps no parasitics while wires short.
+proc route_markers {} {
+  global reports
+  set drc_file [open $reports/eco_drc.rpt]
+  set count [regexp -all -line {^\s*violation type} [read $drc_file]]
+  close $drc_file
+  return $count
+}
+puts "eco: [route_markers] markers after detailed route"
+if {[route_markers] > 0} {
+  route_patch
+  puts "eco: [route_markers] markers after a second detailed route"
+}
+if {[route_markers] > 0} {
   puts "eco: [eco_mend_route] markers after mending"
 }
 

@@ -58,6 +58,17 @@ set eco_keep_clear [list \
   [list $keep_right [expr {$keep_top - 3 * $ring}] [expr {$keep_right + $ring}] [expr {$keep_top + $ring}]] \
   [list $keep_left $keep_top $keep_right [expr {$keep_top + $ring}]]]
 set eco_place_args -routability_driven
+
+# An old net that gains loads across the channel keeps its old length: the buffer that takes the new
+# loads stands beside the old driver, and drives the long wire itself. Beside the loads, it left an
+# old register's Q with 17 fF across the channel (201 ps), the worst path of run eco-top-02. Every
+# buffer beside its driver crowded the routes there, so only loads more than 20 um away count. A
+# reach of 40 um left two thirds of the long nets to the old drivers, and 675 markers.
+set eco_split_reach 20
+
+# The new flops take the scan enable net of their nearest old flop, and the fusion's new stages left
+# 57 of them on nets at 542 ps of slew, which the repair could not mend on held old nets.
+set eco_split_scan_enable 1
 proc eco_save {} {
   global results
   write_db $results/eco.odb
