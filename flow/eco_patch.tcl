@@ -571,13 +571,10 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 # farther from the driver, the buffer stands beside the driver instead, so that the old wire keeps
 # its length and the new buffer drives the long one. The old cell then sees one more input pin, and
 # repair may size the buffer and add to it. Clock and scan enable pins keep their nets, while a scan
-# input takes the buffer too, which gives hold repair a net of its own to pad. A level may hand scan
-# enable pins to the buffer as well, where new flops crowd an old scan enable net. Old cells are
+# input takes the buffer too, which gives hold repair a net of its own to pad. Old cells are
 # locked meanwhile, so that only the buffers are legalized.
 set split_locked [lock_old_cells]
 set split_buffers 0
-set split_kept_pins {CLK SE}
-if {[info exists eco_split_scan_enable] && $eco_split_scan_enable} { set split_kept_pins CLK }
 foreach net [$block getNets] {
   if {![dict exists $wired_before [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} continue
   set driver [$net getFirstOutput]
@@ -586,7 +583,7 @@ foreach net [$block getNets] {
   lassign [[$driver getInst] getLocation] driver_x driver_y
   set far 0
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in $split_kept_pins} continue
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE}} continue
     set inst_name [[$iterm getInst] getName]
     if {![dict exists $new_names $inst_name]} continue
     lappend loads [get_pins [string map {[ \\[ ] \\]} $inst_name]/[[$iterm getMTerm] getName]]

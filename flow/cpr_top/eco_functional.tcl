@@ -65,10 +65,6 @@ set eco_place_args -routability_driven
 # buffer beside its driver crowded the routes there, so only loads more than 20 um away count. A
 # reach of 40 um left two thirds of the long nets to the old drivers, and 675 markers.
 set eco_split_reach 20
-
-# The new flops take the scan enable net of their nearest old flop, and the fusion's new stages left
-# 57 of them on nets at 542 ps of slew, which the repair could not mend on held old nets.
-set eco_split_scan_enable 1
 proc eco_save {} {
   global results
   write_db $results/eco.odb
