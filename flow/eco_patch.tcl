@@ -597,7 +597,14 @@ foreach net [$block getNets] {
   }
   set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads {*}$place \
                 -buffer_name eco_split_$split_buffers -net_name eco_split_net_$split_buffers]
-  if {[catch {$buffer getName} name]} { set name [get_full_name $buffer] }
+  # The buffer's name gets a number appended. The partition's signed-off ECO listed the given name
+  # instead, which left its split buffers held at their inserted size and place, and it keeps that
+  # so that its database and views stay those of its sign-off.
+  if {![info exists eco_split_reach]} {
+    set name eco_split_$split_buffers
+  } elseif {[catch {$buffer getName} name]} {
+    set name [get_full_name $buffer]
+  }
   dict set new_names $name 1
   incr split_buffers
 }
