@@ -194,7 +194,7 @@ eco-top-cones: $(ECO_TOP_BUILD)/cones.txt
 
 # The top's ECO starts from release 1.0's final database and its extraction.
 ECO_TOP_SCRIPTS := flow/cpr_top/libraries.tcl flow/cpr_top/shift_mode.tcl flow/cpr_top/eco_functional.tcl flow/eco_patch.tcl \
-                   flow/cpr_top/eco_scan_enable.tcl $(ROUTER_HOOKS)
+                   flow/cpr_top/eco_scan_enable.tcl flow/cpr_top/eco_clock_leaves.tcl $(ROUTER_HOOKS)
 
 $(ECO_TOP_BUILD)/eco.stamp: $(ECO_TOP_BUILD)/cones.txt $(FLAT_DIR)/cpr_top.spef .FORCE
 	$(call stamp,$(ECO_TOP_BUILD)/cones.txt $(TOP_BUILD)/final.def $(FLAT_DIR)/cpr_top.spef $(ECO_TOP_SDC) $(ECO_SRC)/$(TOP_SHIFT_SDC) \
@@ -206,6 +206,8 @@ $(ECO_TOP_BUILD)/eco.odb: $(ECO_TOP_BUILD)/eco.stamp
 	  ECO_SDC=$(ECO_TOP_SDC) ECO_HOOKS=$(ROUTER_HOOKS) $(ROUTER_RUN) -log $(ECO_TOP_LOGS)/eco.log flow/cpr_top/eco_functional.tcl > /dev/null
 	$(ECO_TOP_ENV) ECO_SDC=$(ECO_TOP_SDC) $(ROUTER_RUN) -log $(ECO_TOP_LOGS)/eco_scan_enable.log \
 	  flow/cpr_top/eco_scan_enable.tcl > /dev/null || { rm -f $@; exit 1; }
+	$(ECO_TOP_ENV) ECO_SDC=$(ECO_TOP_SDC) ECO_PATCH=$(ECO_TOP_BUILD)/cones.txt $(ROUTER_RUN) -log $(ECO_TOP_LOGS)/eco_clock_leaves.log \
+	  flow/cpr_top/eco_clock_leaves.tcl > /dev/null || { rm -f $@; exit 1; }
 	@cat $(ECO_TOP_BUILD)/reports/eco_summary.rpt
 
 # From the ECO stage on, the top's own rules finish, extract and write the views, and the own checks

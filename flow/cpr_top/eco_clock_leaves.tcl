@@ -1,0 +1,126 @@
+set results $::env(CPR_TOP_RESULTS)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set reports $results/reports
+set started [clock seconds]
+
+# DESIGN
+read_db $results/eco.odb
+source flow/cpr_top/libraries.tcl
+set_mode func
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set signal_layers M2-M7
+set_routing_layers -signal $signal_layers -clock M4-M7
+set_global_routing_layer_adjustment $signal_layers 0.10
+set block [ord::get_db_block]
+
+# NEW FLOPS BY CLOCK LEAF
+# The ECO stage hung each new flop on the leaf of a nearby old flop, so the leaves of the fusion's
+# new stages carry up to twice their load and miss the clock slew limit. Each such leaf gets a
+# parallel leaf: a copy of its buffer, fed from the same net, which takes the new flops.
+set patch [open $::env(ECO_PATCH)]
+set new_flops {}
+foreach line [split [read $patch] \n] {
+  if {[lrange $line 0 1] eq {register add}} { lappend new_flops [lindex $line 2] }
+}
+close $patch
+set leaves {}
+foreach name $new_flops {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco: new flop $name is not in the database" }
+  set net [[$inst findITerm CLK] getNet]
+  dict lappend leaves [$net getName] $inst
+}
+
+remove_fillers
+global_route -start_incremental
+set buffers {}
+set touched {}
+dict for {net_name flops} $leaves {
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { error "eco: clock leaf $net_name has no driver" }
+  set master [[$driver getInst] getMaster]
+  if {![string match BUF* [$master getName]]} {
+    puts "eco: clock leaf $net_name is driven by [[$driver getInst] getName] ([$master getName]) and keeps its new flops"
+    continue
+  }
+  set parent [[[$driver getInst] findITerm A] getNet]
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach inst $flops {
+    lappend pins [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/CLK]
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set place [list [ord::dbu_to_microns [expr {$sum_x / [llength $flops]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $flops]}]]]
+  set buffer [insert_buffer -buffer_cell [$master getName] -load_pins $pins -location $place \
+                -buffer_name eco_clock_leaf_[llength $buffers] -net_name eco_clock_leaf_net_[llength $buffers]]
+  if {[catch {$buffer getName} name]} { set name [get_full_name $buffer] }
+  set input [[$block findInst $name] findITerm A]
+  $input disconnect
+  $input connect $parent
+  lappend buffers $name
+  dict set touched $net_name 1
+  dict set touched [$parent getName] 1
+}
+puts "eco: [llength $buffers] parallel clock leaves for [llength $new_flops] new flops"
+
+# Only the new buffers move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getName] in $buffers || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+
+# REROUTE
+foreach name $buffers {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] 1
+  }
+}
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $reports/eco_clock_leaves_drc.rpt
+set antenna_count [check_antennas -report_file $reports/eco_clock_leaves_antenna.rpt]
+drt::check_drc -output_file $reports/eco_clock_leaves_drc_check.rpt
+set drc_file [open $reports/eco_clock_leaves_drc_check.rpt]
+set drc_count [regexp -all -line {^\s*violation type} [read $drc_file]]
+close $drc_file
+
+# FILL
+set fillers {}
+foreach flavor {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+# SAVE
+write_db $results/eco.odb
+write_def $results/eco.def
+set summary [open $reports/eco_summary.rpt a]
+puts $summary "clock_leaf_buffers [llength $buffers]"
+puts $summary "clock_leaf_nets_rerouted [dict size $touched]"
+puts $summary "drc_after_clock_leaves $drc_count"
+puts $summary "antenna_after_clock_leaves $antenna_count"
+puts $summary "clock_leaves_run_s [expr {[clock seconds] - $started}]"
+close $summary
