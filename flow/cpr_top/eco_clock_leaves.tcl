@@ -103,6 +103,67 @@ set drc_file [open $reports/eco_clock_leaves_drc_check.rpt]
 set drc_count [regexp -all -line {^\s*violation type} [read $drc_file]]
 close $drc_file
 
+# SETUP ON THE NEW LOGIC
+# The new flops' parallel leaves bring their clock earlier, which left paths into them a few ps
+# short in flat timing. Cells that the ECO added (named eco_* by the stage), clock buffers aside,
+# may be sized on extracted routes, every other cell and every net is held, and only the nets of
+# changed cells are routed again.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set as_routed {}
+set held {}
+foreach inst [$block getInsts] {
+  dict set as_routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[string match eco_* [$inst getName]] && ![string match eco_clock_leaf_* [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  lappend held $inst
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 1
+  lappend held $net
+}
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_cell_moves \
+  -setup_margin 10
+foreach object $held { $object setDoNotTouch 0 }
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $as_routed $name]} { error "eco: the setup repair added $name" }
+  if {[lindex [dict get $as_routed $name] 0] ne [[$inst getMaster] getName]} { lappend resized $name }
+}
+puts "eco: [llength $resized] new cells sized for setup"
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getName] in $resized || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+global_route -start_incremental
+set resized_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[lrange [dict get $as_routed $name] 1 2] eq [$inst getLocation] && $name ni $resized} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set resized_nets [$net getName] 1
+  }
+}
+foreach name [dict keys $resized_nets] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $resized_nets] nets routed again after sizing"
+global_route -end_incremental
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $reports/eco_clock_leaves_drc.rpt
+set antenna_count [check_antennas -report_file $reports/eco_clock_leaves_antenna.rpt]
+drt::check_drc -output_file $reports/eco_clock_leaves_drc_check.rpt
+set drc_file [open $reports/eco_clock_leaves_drc_check.rpt]
+set drc_count [regexp -all -line {^\s*violation type} [read $drc_file]]
+close $drc_file
+
 # FILL
 set fillers {}
 foreach flavor {R L SL} {
@@ -122,5 +183,6 @@ puts $summary "clock_leaf_buffers [llength $buffers]"
 puts $summary "clock_leaf_nets_rerouted [dict size $touched]"
 puts $summary "drc_after_clock_leaves $drc_count"
 puts $summary "antenna_after_clock_leaves $antenna_count"
+puts $summary "setup_sized_cells [llength $resized]"
 puts $summary "clock_leaves_run_s [expr {[clock seconds] - $started}]"
 close $summary
