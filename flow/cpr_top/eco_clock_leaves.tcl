@@ -106,8 +106,9 @@ close $drc_file
 # SETUP ON THE NEW LOGIC
 # The new flops' parallel leaves bring their clock earlier, which left paths into them a few ps
 # short in flat timing. Cells that the ECO added (named eco_* by the stage), clock buffers aside,
-# may be sized on extracted routes, every other cell and every net is held, and only the nets of
-# changed cells are routed again.
+# may be sized on extracted routes, on failing paths alone, every other cell and every net is held,
+# and only the nets of changed cells are routed again. Sizing every new cell moved an old neighbour
+# in legalization (run eco-top-02), so a moved cell that was not sized stops the stage.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set as_routed {}
 set held {}
@@ -121,8 +122,8 @@ foreach net [$block getNets] {
   $net setDoNotTouch 1
   lappend held $net
 }
-repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_cell_moves \
-  -setup_margin 10
+repair_timing -setup -few_cells -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_cell_moves \
+  -setup_margin 5
 foreach object $held { $object setDoNotTouch 0 }
 set resized {}
 foreach inst [$block getInsts] {
@@ -140,6 +141,11 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {$name in $resized || [lrange [dict get $as_routed $name] 1 2] eq [$inst getLocation]} continue
+  error "eco: legalization moved $name, which the sizing did not change"
+}
 global_route -start_incremental
 set resized_nets {}
 foreach inst [$block getInsts] {
