@@ -17,3 +17,11 @@ eco-tracker-01,tracker,eco,-0.094,-6.884,0.009,20,0,4451.2,32812,2026-12-23 0c45
 eco-tracker-02,tracker,eco,0.021,0.000,0.008,84,0,4642.5,35564,2026-12-23 16b1130
 signoff-clean-02,tracker,route,0.021,0.000,0.010,1,0,4622.6,29994,2026-12-24 03cfb63
 signoff-clean-02,tracker_eco,eco,0.021,0.000,0.008,84,0,4642.5,35564,2026-12-24 03cfb63
+eco-top-02-A,cpr_top_eco,eco,-0.159,,,331,2505,,,2026-12-24 8d25497-dirty
+eco-top-02-C,cpr_top_eco,eco,-0.182,,,628,2448,,,2026-12-24 8d25497-dirty
+eco-top-02-G,cpr_top_eco,eco,-0.070,,,460,2323,,,2026-12-24 8d25497-dirty
+eco-top-02-I,cpr_top_eco,eco,-0.122,-9.451,0.012,248,0,,,2026-12-24 3e125db
+eco-top-02-J,cpr_top_eco,eco,-0.119,,,374,736,,,2026-12-24 3e125db-dirty
+eco-top-02-K3,cpr_top_eco,eco,0.000,0.000,0.007,362,0,,,2026-12-24 78e3de7-dirty
+eco-top-02-K4,cpr_top_eco,eco,0.019,,,364,675,,,2026-12-24 78e3de7-dirty
+eco-top-02,cpr_top_eco,eco,0.006,0.000,0.001,362,0,,,2026-12-24 2d16dcc
