@@ -85,13 +85,14 @@ handoff: handoff-sdc
 # TIMING MODELS AGAINST FLAT TIMING
 # The models and both levels' parasitics are read as they stand, so views, top-views and top-spef come first. Each side
 # runs in a session of its own: flat, the top with the partition's model, and the subsystem's model alone.
+# The partition is the one the top was built on (PARTITION_BUILD): its netlist, parasitics and model go together.
 MODEL_CHECK_DIR := $(TOP_BUILD)/model_check
-MODEL_CHECK_TRACKER_LIB ?= $(BUILD)/views/tracker_ss.lib
+MODEL_CHECK_TRACKER_LIB ?= $(PARTITION_BUILD)/views/tracker_ss.lib
 MODEL_CHECK_TOP_LIB ?= $(TOP_HANDOFF)/cpr_top_ss.lib
 # A file of lines 'ARC REASON' lets a difference beyond the limit, or an arc that a model cannot hold, pass once it is
 # understood. Any other missing arc fails.
 MODEL_CHECK_EXPLAINED ?= tests/model_explained.txt
-MODEL_CHECK_ENV = FLAT_TOP_NETLIST=$(TOP_BUILD)/final.v FLAT_PARTITION_NETLIST=$(BUILD)/final.v \
+MODEL_CHECK_ENV = FLAT_TOP_NETLIST=$(TOP_BUILD)/final.v FLAT_PARTITION_NETLIST=$(PARTITION_BUILD)/final.v \
                   FLAT_TOP_SPEF=$(FLAT_DIR)/cpr_top.spef FLAT_PARTITION_SPEF=$(FLAT_DIR)/tracker.spef FLAT_SDC=$(TOP_FUNC_SDC)
 
 # $(1) folder, $(2) partition model, $(3) subsystem model. A side that stops leaves its figures out, and the comparison
