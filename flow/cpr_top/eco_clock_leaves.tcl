@@ -18,8 +18,34 @@ set block [ord::get_db_block]
 
 # NEW FLOPS BY CLOCK LEAF
 # The ECO stage hung each new flop on the leaf of a nearby old flop, so the leaves of the fusion's
-# new stages carry up to twice their load and miss the clock slew limit. Each such leaf gets a
-# parallel leaf: a copy of its buffer, fed from the same net, which takes the new flops.
+# new stages carry up to twice their load and miss the clock slew limit. Each such leaf gets
+# parallel leaves: copies of its buffer, fed from the same net, which take the new flops in groups
+# of nearby flops. One copy for all of a leaf's new flops drove 86 of them over 20 um and missed the
+# limit at TT (77.5 ps against 60, run eco-top-02); the tree's own leaves drive 16 to 41 flops.
+set group_size 24
+
+# Halves a list of flops across the longer side of their bounding box until each part holds at most
+# group_size flops. Ties in position are ordered by name, so the split repeats exactly.
+proc split_flops {flops limit} {
+  if {[llength $flops] <= $limit} { return [list $flops] }
+  set xs {}
+  set ys {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach inst $flops { lappend keyed [list [lindex [$inst getLocation] $axis] [$inst getName] $inst] }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 [lsort -index 1 $keyed]] { lappend sorted [lindex $entry 2] }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_flops [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [split_flops [lrange $sorted $half end] $limit]]
+}
 set patch [open $::env(ECO_PATCH)]
 set new_flops {}
 foreach line [split [read $patch] \n] {
@@ -48,23 +74,25 @@ dict for {net_name flops} $leaves {
     continue
   }
   set parent [[[$driver getInst] findITerm A] getNet]
-  set pins {}
-  set sum_x 0
-  set sum_y 0
-  foreach inst $flops {
-    lappend pins [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/CLK]
-    lassign [$inst getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
+  foreach group [split_flops $flops $group_size] {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach inst $group {
+      lappend pins [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/CLK]
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set place [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
+    set buffer [insert_buffer -buffer_cell [$master getName] -load_pins $pins -location $place \
+                  -buffer_name eco_clock_leaf_[llength $buffers] -net_name eco_clock_leaf_net_[llength $buffers]]
+    if {[catch {$buffer getName} name]} { set name [get_full_name $buffer] }
+    set input [[$block findInst $name] findITerm A]
+    $input disconnect
+    $input connect $parent
+    lappend buffers $name
   }
-  set place [list [ord::dbu_to_microns [expr {$sum_x / [llength $flops]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $flops]}]]]
-  set buffer [insert_buffer -buffer_cell [$master getName] -load_pins $pins -location $place \
-                -buffer_name eco_clock_leaf_[llength $buffers] -net_name eco_clock_leaf_net_[llength $buffers]]
-  if {[catch {$buffer getName} name]} { set name [get_full_name $buffer] }
-  set input [[$block findInst $name] findITerm A]
-  $input disconnect
-  $input connect $parent
-  lappend buffers $name
   dict set touched $net_name 1
   dict set touched [$parent getName] 1
 }
