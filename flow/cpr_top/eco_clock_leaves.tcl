@@ -10,6 +10,7 @@ set_mode func
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
+source flow/cpr_top/shift_mode.tcl
 source $platform/setRC.tcl
 set signal_layers M2-M7
 set_routing_layers -signal $signal_layers -clock M4-M7
@@ -131,6 +132,60 @@ set drc_file [open $reports/eco_clock_leaves_drc_check.rpt]
 set drc_count [regexp -all -line {^\s*violation type} [read $drc_file]]
 close $drc_file
 
+# Legalizes the cells in $changed (names), with every other cell locked, stops the stage if any
+# other cell moved, and routes again the nets of changed cells. Returns the markers after the route.
+proc route_changed_cells {changed as_routed label} {
+  global block reports bottom_layer top_layer
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getName] in $changed || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {$name in $changed || [lrange [dict get $as_routed $name] 1 2] eq [$inst getLocation]} continue
+    error "eco: legalization moved $name, which the $label did not change"
+  }
+  global_route -start_incremental
+  set nets {}
+  foreach name $changed {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set nets [$net getName] 1
+    }
+  }
+  foreach name [dict keys $nets] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "eco: [dict size $nets] nets routed again after the $label"
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $reports/eco_clock_leaves_drc.rpt
+  drt::check_drc -output_file $reports/eco_clock_leaves_drc_check.rpt
+  set drc_file [open $reports/eco_clock_leaves_drc_check.rpt]
+  set count [regexp -all -line {^\s*violation type} [read $drc_file]]
+  close $drc_file
+  return [list [dict size $nets] $count]
+}
+
+# Masters and places of every cell as routed, and the objects held by dont_touch.
+proc record_cells {} {
+  global block
+  set as_routed {}
+  foreach inst [$block getInsts] {
+    dict set as_routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $as_routed
+}
+proc release_held {held} {
+  foreach object $held { $object setDoNotTouch 0 }
+}
+
 # SETUP ON THE NEW LOGIC
 # The new flops' parallel leaves bring their clock earlier, which left paths into them a few ps
 # short in flat timing. Cells that the ECO added (named eco_* by the stage), clock buffers aside,
@@ -138,10 +193,9 @@ close $drc_file
 # and only the nets of changed cells are routed again. Sizing every new cell moved an old neighbour
 # in legalization (run eco-top-02), so a moved cell that was not sized stops the stage.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set as_routed {}
+set as_routed [record_cells]
 set held {}
 foreach inst [$block getInsts] {
-  dict set as_routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {[string match eco_* [$inst getName]] && ![string match eco_clock_leaf_* [$inst getName]]} continue
   $inst setDoNotTouch 1
   lappend held $inst
@@ -152,7 +206,7 @@ foreach net [$block getNets] {
 }
 repair_timing -setup -few_cells -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_cell_moves \
   -setup_margin 5
-foreach object $held { $object setDoNotTouch 0 }
+release_held $held
 set resized {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -160,43 +214,47 @@ foreach inst [$block getInsts] {
   if {[lindex [dict get $as_routed $name] 0] ne [[$inst getMaster] getName]} { lappend resized $name }
 }
 puts "eco: [llength $resized] new cells sized for setup"
-set locked {}
+lassign [route_changed_cells $resized $as_routed sizing] resized_nets drc_count
+
+# HOLD ON SCAN HOPS
+# The parallel leaves also bring a new flop's clock up to 48 ps ahead of the old leaf of its chain
+# neighbour, so a hop from it, QN straight into the neighbour's SI, missed hold at FF by 0.2 ps in
+# flat timing (run eco-top-03). Hold is repaired with every cell held and only the nets into SI
+# pins free, so that new buffers go on scan hops alone, whose setup has hundreds of ps to spare.
+# The margin covers the difference between this session's extraction and flat timing.
+set scan_hold_margin 15
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set as_routed [record_cells]
+set scan_nets {}
 foreach inst [$block getInsts] {
-  if {[$inst getName] in $resized || [$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
+  set si [$inst findITerm SI]
+  if {$si ne "NULL" && [$si getNet] ne "NULL"} { dict set scan_nets [[$si getNet] getName] 1 }
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement
+set held {}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 1
+  lappend held $inst
+}
+foreach net [$block getNets] {
+  if {[dict exists $scan_nets [$net getName]]} continue
+  $net setDoNotTouch 1
+  lappend held $net
+}
+puts "eco: worst hold before the scan hop repair: [format %.1f [worst_slack -min]] ps"
+repair_timing -hold -hold_margin $scan_hold_margin
+release_held $held
+set hold_buffers {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {$name in $resized || [lrange [dict get $as_routed $name] 1 2] eq [$inst getLocation]} continue
-  error "eco: legalization moved $name, which the sizing did not change"
+  if {![dict exists $as_routed $name]} { lappend hold_buffers $name; continue }
+  if {[lindex [dict get $as_routed $name] 0] ne [[$inst getMaster] getName]} { error "eco: the hold repair changed $name" }
 }
-global_route -start_incremental
-set resized_nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[lrange [dict get $as_routed $name] 1 2] eq [$inst getLocation] && $name ni $resized} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set resized_nets [$net getName] 1
-  }
+puts "eco: [llength $hold_buffers] hold buffers on scan hops"
+set hold_nets 0
+if {[llength $hold_buffers]} {
+  lassign [route_changed_cells $hold_buffers $as_routed "hold repair"] hold_nets drc_count
 }
-foreach name [dict keys $resized_nets] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [dict size $resized_nets] nets routed again after sizing"
-global_route -end_incremental
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $reports/eco_clock_leaves_drc.rpt
 set antenna_count [check_antennas -report_file $reports/eco_clock_leaves_antenna.rpt]
-drt::check_drc -output_file $reports/eco_clock_leaves_drc_check.rpt
-set drc_file [open $reports/eco_clock_leaves_drc_check.rpt]
-set drc_count [regexp -all -line {^\s*violation type} [read $drc_file]]
-close $drc_file
 
 # FILL
 set fillers {}
@@ -218,5 +276,8 @@ puts $summary "clock_leaf_nets_rerouted [dict size $touched]"
 puts $summary "drc_after_clock_leaves $drc_count"
 puts $summary "antenna_after_clock_leaves $antenna_count"
 puts $summary "setup_sized_cells [llength $resized]"
+puts $summary "setup_sized_nets_rerouted $resized_nets"
+puts $summary "scan_hold_buffers [llength $hold_buffers]"
+puts $summary "scan_hold_nets_rerouted $hold_nets"
 puts $summary "clock_leaves_run_s [expr {[clock seconds] - $started}]"
 close $summary
