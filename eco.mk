@@ -194,7 +194,7 @@ eco-top-cones: $(ECO_TOP_BUILD)/cones.txt
 
 # The top's ECO starts from release 1.0's final database and its extraction.
 ECO_TOP_SCRIPTS := flow/cpr_top/libraries.tcl flow/cpr_top/shift_mode.tcl flow/cpr_top/eco_functional.tcl flow/eco_patch.tcl \
-                   flow/cpr_top/eco_scan_enable.tcl flow/cpr_top/eco_clock_leaves.tcl $(ROUTER_HOOKS)
+                   flow/cpr_top/eco_scan_enable.tcl flow/cpr_top/eco_clock_leaves.tcl flow/cpr_top/eco_steps.tcl $(ROUTER_HOOKS)
 
 $(ECO_TOP_BUILD)/eco.stamp: $(ECO_TOP_BUILD)/cones.txt $(FLAT_DIR)/cpr_top.spef .FORCE
 	$(call stamp,$(ECO_TOP_BUILD)/cones.txt $(TOP_BUILD)/final.def $(FLAT_DIR)/cpr_top.spef $(ECO_TOP_SDC) $(ECO_SRC)/$(TOP_SHIFT_SDC) \

@@ -16,6 +16,7 @@ set signal_layers M2-M7
 set_routing_layers -signal $signal_layers -clock M4-M7
 set_global_routing_layer_adjustment $signal_layers 0.10
 set block [ord::get_db_block]
+source flow/cpr_top/eco_steps.tcl
 
 # NEW FLOPS BY CLOCK LEAF
 # The ECO stage hung each new flop on the leaf of a nearby old flop, so the leaves of the fusion's
@@ -100,77 +101,28 @@ dict for {net_name flops} $leaves {
 puts "eco: [llength $buffers] parallel clock leaves for [llength $new_flops] new flops"
 
 # Only the new buffers move in legalization.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getName] in $buffers || [$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement
+legalize_only $buffers
 
 # REROUTE
-foreach name $buffers {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] 1
-  }
-}
-foreach name [dict keys $touched] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental
+set touched [add_cell_nets $touched $buffers]
 lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $reports/eco_clock_leaves_drc.rpt
+set drc_count [route_nets_again $touched "clock leaves" eco_clock_leaves]
 set antenna_count [check_antennas -report_file $reports/eco_clock_leaves_antenna.rpt]
-drt::check_drc -output_file $reports/eco_clock_leaves_drc_check.rpt
-set drc_file [open $reports/eco_clock_leaves_drc_check.rpt]
-set drc_count [regexp -all -line {^\s*violation type} [read $drc_file]]
-close $drc_file
 
 # Legalizes the cells in $changed (names), with every other cell locked, stops the stage if any
-# other cell moved, and routes again the nets of changed cells. Returns the markers after the route.
+# other cell moved, and routes again the nets of changed cells. Returns the count of nets routed
+# again and the markers after the route.
 proc route_changed_cells {changed as_routed label} {
-  global block reports bottom_layer top_layer
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getName] in $changed || [$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  check_placement
+  global block
+  legalize_only $changed
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {$name in $changed || [lrange [dict get $as_routed $name] 1 2] eq [$inst getLocation]} continue
     error "eco: legalization moved $name, which the $label did not change"
   }
   global_route -start_incremental
-  set nets {}
-  foreach name $changed {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      dict set nets [$net getName] 1
-    }
-  }
-  foreach name [dict keys $nets] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  puts "eco: [dict size $nets] nets routed again after the $label"
-  global_route -end_incremental
-  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $reports/eco_clock_leaves_drc.rpt
-  drt::check_drc -output_file $reports/eco_clock_leaves_drc_check.rpt
-  set drc_file [open $reports/eco_clock_leaves_drc_check.rpt]
-  set count [regexp -all -line {^\s*violation type} [read $drc_file]]
-  close $drc_file
-  return [list [dict size $nets] $count]
+  set nets [add_cell_nets {} $changed]
+  return [list [dict size $nets] [route_nets_again $nets $label eco_clock_leaves]]
 }
 
 # Masters and places of every cell as routed, and the objects held by dont_touch.

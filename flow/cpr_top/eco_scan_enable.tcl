@@ -17,6 +17,7 @@ set signal_layers M2-M7
 set_routing_layers -signal $signal_layers -clock M4-M7
 set_global_routing_layer_adjustment $signal_layers 0.10
 set block [ord::get_db_block]
+source flow/cpr_top/eco_steps.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 # SCAN ENABLE NETS OVER THE SLEW LIMIT
@@ -72,37 +73,13 @@ dict for {net_name iterms} $late_pins {
 puts "eco: [llength $buffers] scan enable buffers"
 
 # Only the new buffers move in legalization.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getName] in $buffers || [$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement
+legalize_only $buffers
 
 # REROUTE
-foreach name $buffers {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] 1
-  }
-}
-foreach name [dict keys $touched] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental
+set touched [add_cell_nets $touched $buffers]
 lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $reports/eco_scan_enable_drc.rpt
+set drc_count [route_nets_again $touched "scan enable buffers" eco_scan_enable]
 set antenna_count [check_antennas -report_file $reports/eco_scan_enable_antenna.rpt]
-drt::check_drc -output_file $reports/eco_scan_enable_drc_check.rpt
-set drc_file [open $reports/eco_scan_enable_drc_check.rpt]
-set drc_count [regexp -all -line {^\s*violation type} [read $drc_file]]
-close $drc_file
 
 # FILL
 set fillers {}
