@@ -2,8 +2,8 @@ name,figure,value
 cpr_top,bench_dd_loop_cycles,7
 cpr_top,bench_symbols_per_cycle,2
 cpr_top,cell_area_um2,4893.4
-cpr_top,core_area_um2,1.2709e+05
-cpr_top,die_area_um2,1.2888e+05
+cpr_top,core_area_um2,127090
+cpr_top,die_area_um2,128880
 cpr_top,excepted_endpoints,667
 cpr_top,exceptions,16
 cpr_top,hold_slack_ns,0.009953
@@ -13,7 +13,24 @@ cpr_top,power_mw,222.82
 cpr_top,setup_slack_ns,0.07521
 cpr_top,synth_cells,24877
 cpr_top,timed_endpoints,25117
-cpr_top,wire_length_um,4.2584e+05
+cpr_top,wire_length_um,425840
+cpr_top_eco,bench_dd_loop_cycles,7
+cpr_top_eco,bench_phase_step_late_errors,0
+cpr_top_eco,bench_phase_step_recovery_cycles,104
+cpr_top_eco,bench_symbols_per_cycle,2
+cpr_top_eco,cell_area_um2,5516.58
+cpr_top_eco,core_area_um2,127092
+cpr_top_eco,die_area_um2,128881
+cpr_top_eco,excepted_endpoints,667
+cpr_top_eco,exceptions,16
+cpr_top_eco,hold_slack_ns,0.004593
+cpr_top_eco,max_delays_ns,1
+cpr_top_eco,period_ns,6.4
+cpr_top_eco,power_mw,231.906
+cpr_top_eco,setup_slack_ns,0.001286
+cpr_top_eco,synth_cells,27824
+cpr_top_eco,timed_endpoints,26789
+cpr_top_eco,wire_length_um,480301
 tracker,bench_dd_loop_cycles,7
 tracker,bench_symbols_per_cycle,2
 tracker,cell_area_um2,4107.6
@@ -27,7 +44,7 @@ tracker,power_mw,25.186
 tracker,setup_slack_ns,0.026659
 tracker,synth_cells,27827
 tracker,timed_endpoints,12124
-tracker,wire_length_um,1.3282e+05
+tracker,wire_length_um,132820
 tracker_eco,bench_dd_loop_cycles,7
 tracker_eco,bench_phase_step_late_errors,0
 tracker_eco,bench_phase_step_recovery_cycles,111
