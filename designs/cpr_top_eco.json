@@ -84,7 +84,9 @@
       "+test=resets",
       "+test=idle",
       "+test=drift",
-      "+test=phase_step"
+      "+test=phase_step",
+      "+test=window_clears",
+      "+test=timer_restarts"
     ],
     "timescale": "1ns/1ps"
   },
