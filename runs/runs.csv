@@ -25,3 +25,8 @@ eco-top-02-J,cpr_top_eco,eco,-0.119,,,374,736,,,2026-12-24 3e125db-dirty
 eco-top-02-K3,cpr_top_eco,eco,0.000,0.000,0.007,362,0,,,2026-12-24 78e3de7-dirty
 eco-top-02-K4,cpr_top_eco,eco,0.019,,,364,675,,,2026-12-24 78e3de7-dirty
 eco-top-02,cpr_top_eco,eco,0.006,0.000,0.001,362,0,,,2026-12-24 2d16dcc
+eco-top-03-L,cpr_top_eco,eco,0.000,0.000,-0.000,362,0,,,2026-12-24 60f95fd
+signoff-clean-03,tracker,route,0.021,0.000,0.010,1,0,4622.6,29994,2026-12-24 cac6f0a
+signoff-clean-03,cpr_top,eco,0.075,0.000,0.011,1,0,4893.0,35617,2026-12-24 cac6f0a
+signoff-clean-03,tracker_eco,eco,0.021,0.000,0.008,84,0,4642.5,35564,2026-12-24 cac6f0a
+signoff-clean-03,cpr_top_eco,eco,0.001,0.000,0.005,362,0,5516.6,40407,2026-12-24 cac6f0a
