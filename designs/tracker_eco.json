@@ -67,9 +67,7 @@
       "+test=resets",
       "+test=idle",
       "+test=drift",
-      "+test=phase_step",
-      "+test=window_clears",
-      "+test=timer_restarts"
+      "+test=phase_step"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_tracker_0"

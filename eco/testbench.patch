@@ -1,32 +1,28 @@
 diff --git a/designs/cpr_top.json b/designs/cpr_top.json
-index 2bfa0e0..02f0c80 100644
+index 2bfa0e0..59f63d8 100644
 --- a/designs/cpr_top.json
 +++ b/designs/cpr_top.json
-@@ -83,7 +83,10 @@
+@@ -83,7 +83,8 @@
        "+test=lock",
        "+test=resets",
        "+test=idle",
 -      "+test=drift"
 +      "+test=drift",
-+      "+test=phase_step",
-+      "+test=window_clears",
-+      "+test=timer_restarts"
++      "+test=phase_step"
      ],
      "timescale": "1ns/1ps"
    },
 diff --git a/designs/tracker.json b/designs/tracker.json
-index 988772b..2507a73 100644
+index 988772b..4aebca3 100644
 --- a/designs/tracker.json
 +++ b/designs/tracker.json
-@@ -66,7 +66,10 @@
+@@ -66,7 +66,8 @@
        "+test=lock",
        "+test=resets",
        "+test=idle",
 -      "+test=drift"
 +      "+test=drift",
-+      "+test=phase_step",
-+      "+test=window_clears",
-+      "+test=timer_restarts"
++      "+test=phase_step"
      ],
      "timescale": "1ns/1ps",
      "instance": "dut.u_tracker_0"
@@ -313,7 +309,7 @@ index 69f7014..479aec0 100644
              real a_re;
              real a_im;
 diff --git a/tb/cpr_tb.sv b/tb/cpr_tb.sv
-index 7b351cf..ce9efa2 100644
+index 7b351cf..baaa8bd 100644
 --- a/tb/cpr_tb.sv
 +++ b/tb/cpr_tb.sv
 @@ -37,6 +37,10 @@ module cpr_tb;
@@ -469,7 +465,7 @@ index 7b351cf..ce9efa2 100644
      if (!finished) begin
        $display("BENCH FAIL");
        $error("watchdog: %s did not finish", test_name);
-@@ -985,6 +1045,94 @@ module cpr_tb;
+@@ -985,6 +1045,128 @@ module cpr_tb;
      finish_run();
    endtask
  
@@ -484,6 +480,8 @@ index 7b351cf..ce9efa2 100644
 +    int sizes [11] = '{30, -30, 60, -60, 90, -90, 120, -120, 150, -150, 180};
 +    int positions [3] = '{9, 55, 32};
 +    int single_lanes [4] = '{0, 3, 7, 4};
++    int restart_sizes [6] = '{60, -60, 120, -120, 180, -180};
++    int restart_lanes [6] = '{0, 0, 0, -1, 0, 0};
 +    phase_step_t step;
 +    int recovery;
 +    int worst;
@@ -556,63 +554,33 @@ index 7b351cf..ce9efa2 100644
 +    end
 +    $display("FIGURE phase_step_recovery_cycles %0d", worst);
 +    $display("FIGURE phase_step_late_errors %0d", late_total);
-+    stop_traffic();
-+    repeat (OUTPUT_LATENCY + 20) @(posedge clk_to_dm);
-+    finish_run();
-+  endtask
 +
-   // AHB-LITE
- 
-   task automatic run_ahb();
-@@ -1376,6 +1524,61 @@ module cpr_tb;
-     finish_run();
-   endtask
- 
-+  // WINDOW CLEARS IN EVERY SECTOR
-+  // The common phase moves by 22.5 degrees eight times. Each time, once the
-+  // loops have taken the step up, a change of W clears every window while the
-+  // lanes stay present, so the fusion keeps each lane's branch. The first
-+  // block after a clear takes its branch against the previous angle, which a
-+  // clear sets to 0 (plan, section Block phase), and over the eight clears
-+  // every lane's half angle lies once in each eighth of a half turn.
-+
-+  task automatic run_window_clears();
-+    add_plan_model();
-+    power_on();
-+    apply_idle(channel_config(2));
-+    start_traffic();
-+    run_blocks(10);
-+    for (int k = 0; k < 8; k++) begin
-+      channel.add_phase(PI / 8.0);
++    // WINDOW CLEARS IN EVERY SECTOR
++    // The common phase moves by 7.5 degrees 24 times. Each time, once the
++    // loops have taken the step up, a change of W clears every window while
++    // the lanes stay present, so the fusion keeps each lane's branch. The
++    // first block after a clear takes its branch against the previous angle,
++    // which a clear sets to 0 (plan, section Block phase), and over the 24
++    // clears every lane's half angle lies about three times in each eighth of
++    // a half turn, against the channel's random walk between clears.
++    for (int k = 0; k < 24; k++) begin
++      channel.add_phase(PI / 24.0);
 +      run_blocks(6);
 +      apply_in_traffic(channel_config((k % 2) ? 2 : 1));
 +      run_blocks(6);
 +    end
 +    check_all_valid(64, "after the window clears");
-+    stop_traffic();
-+    repeat (OUTPUT_LATENCY + 20) @(posedge clk_to_dm);
-+    finish_run();
-+  endtask
 +
-+  // TIMER RESTARTS AFTER STEPS
-+  // Lane 0 steps alone, and once all lanes step, while the block timer is
-+  // stopped. After each restart the fusion has no previous common phase and
-+  // takes lane 0's as the reference, with no branch kept (plan, section
-+  // Fusion), so a reference left from before the stop would move the common
-+  // phase by the step.
-+
-+  task automatic run_timer_restarts();
-+    int sizes [6] = '{60, -60, 120, -120, 180, -180};
-+    int lanes [6] = '{0, 0, 0, -1, 0, 0};
-+    add_plan_model();
-+    power_on();
-+    apply_idle(channel_config(2));
-+    start_traffic();
-+    run_blocks(10);
-+    foreach (sizes[k]) begin
++    // TIMER RESTARTS AFTER STEPS
++    // Lane 0 steps alone, and once all lanes step, while the block timer is
++    // stopped. After each restart the fusion has no previous common phase and
++    // takes lane 0's as the reference, with no branch kept (plan, section
++    // Fusion), so a reference left from before the stop would move the
++    // common phase by the step.
++    foreach (restart_sizes[k]) begin
 +      stop_traffic();
-+      if (lanes[k] < 0) channel.add_phase(sizes[k] * PI / 180.0);
-+      else channel.add_lane_phase(lanes[k], sizes[k] * PI / 180.0);
++      if (restart_lanes[k] < 0) channel.add_phase(restart_sizes[k] * PI / 180.0);
++      else channel.add_lane_phase(restart_lanes[k], restart_sizes[k] * PI / 180.0);
 +      repeat (100) @(negedge clk_to_eq);
 +      start_traffic();
 +      run_blocks(8);
@@ -623,16 +591,14 @@ index 7b351cf..ce9efa2 100644
 +    finish_run();
 +  endtask
 +
-   task automatic run_test();
-     case (test_name)
-       "workload": run_workload();
-@@ -1389,6 +1592,9 @@ module cpr_tb;
+   // AHB-LITE
+ 
+   task automatic run_ahb();
+@@ -1389,6 +1571,7 @@ module cpr_tb;
        "resets":   run_resets();
        "idle":     run_idle();
        "drift":    run_drift();
 +      "phase_step": run_phase_step();
-+      "window_clears": run_window_clears();
-+      "timer_restarts": run_timer_restarts();
        default: begin
          fail($sformatf("unknown test %s", test_name));
          finish_run(0);
