@@ -95,9 +95,10 @@ Their trees are given 150 to 200 ps from the PLL's output pin at SS, and
 ``make top-clock-targets`` checks that window. In shift they carry
 ``scan_clk``. They come out at 169.9 to 194.9 ps at SS, and our registers
 and SRAMs see ``clk_core`` 352.5 to 438.7 ps after the same pin (run
-signoff-clean-01). The subsystem's Liberty model holds no arc to these
-outputs, because the core clock starts inside it, so the chip takes these
-latencies from here.
+signoff-clean-01). In release 1.1 the figures are 170.7 to 195.8 ps and
+361.9 to 475.8 ps (run signoff-clean-04). The subsystem's Liberty model
+holds no arc to these outputs, because the core clock starts inside it, so
+the chip takes these latencies from here.
 
 The neighbours time the symbol lanes against these clocks. Our constraints
 give them, counted from the mean clock arrival at our registers:
@@ -209,6 +210,31 @@ timing fails, as does an arc that the model lacks unless
 ``tests/model_explained.txt`` gives the reason (``clk_to_eq`` only). In run
 signoff-clean-01 the four compared arcs were within 1.5 ps.
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 is a functional ECO on release 1.0's routed databases of both
+levels (``doc/release-1.1.rst``). For the chip:
+
+- Nothing changes at the pins or the outline: the same ports, pin shapes,
+  layers, pin order and die size at both levels, the same PLL keep-out and
+  the same power grid and bump pattern. The sign-off command's frozen check
+  holds each against release 1.0's database.
+- Every view changes in content and must be taken again as a set: GDS,
+  LEF abstract (written again from the ECO's layout), Liberty at SS, TT and
+  FF, gate netlist, SPEF and the hand-off SDC. ``make eco-handoff`` writes
+  them to ``build/eco/handoff`` with a manifest, as ``make handoff`` does
+  for release 1.0.
+- The register map, reset order and ``core_ready`` are unchanged. The
+  estimate round trip grows from 23 to 25 cycles, inside the macro, against
+  the limit of 32.
+- Timing against the chip: the port budgets are unchanged; ``clk_to_eq``
+  and ``clk_to_dm`` lie at 170.7 to 195.8 ps, inside the window of 150 to
+  200 ps. Power on the workload rises from 222.8 to 231.9 mW at TT, the
+  static drop from 1.01% to 1.04% of the worst rail.
+- The top's setup slack at SS inside the macro is +1.3 ps; a chip-level
+  derate above the 5% the project signs off with is not covered.
+
 Estimates
 ---------
 
@@ -231,7 +257,8 @@ Known limits
   core clock starts inside the macro at the PLL, so the symbol lanes,
   ``core_ready`` and the forwarded clocks have no arcs. They are timed with
   the budgets and latencies above.
-- The decision-directed loop can stay off lock after a lasting phase step of
-  60 degrees or more (plan, section Known limits).
+- In release 1.0 the decision-directed loop can stay off lock after a
+  lasting phase step of 60 degrees or more. Release 1.1 recovers from every
+  step within 384 cycles (plan, section Phase steps).
 - The rule deck was run on a sample of the die's windows, as the sign-off
   command does at this size.

@@ -28,8 +28,8 @@ mutants survived:
   and 3). The runs restart the timer only with the phase unchanged, where
   both references agree.
 
-Two runs are added to the testbench (``eco/testbench.patch``), at both levels
-of the ECO:
+Two runs were added to the testbench (``eco/testbench.patch``, commit
+``d3bc36a``), at both levels of the ECO:
 
 - ``window_clears``: the common phase moves by 22.5 degrees eight times,
   and after each step has been taken up a change of W clears every window
@@ -59,5 +59,26 @@ is not in the repository::
       NOTE timer_restarts reading plan: 14485 mismatches plan cycle 1231 lane 0
 
 Without the new runs both forced mutants passed all twelve runs, as sign-off
-found. Sign-off's own mutation test of the new bench is in the clean run
-that follows this commit (run signoff-clean-04).
+found.
+
+In the clean run signoff-clean-04 (commit ``d3bc36a``) sign-off's own
+mutation test with the two runs caught both: ``cpr_top_eco`` 29 of 30 (one
+more proved equivalent; mutant 17 survives) and 20 of 20 of the control
+draw. The same run failed the design check of both ECO configurations,
+since the locked limits allow at most 12 bench runs and there were 14.
+
+Folded into phase_step
+----------------------
+
+Commit ``a588a77`` moves both sequences to the end of the ``phase_step``
+run, after its figures, and removes the two runs. Placed there, eight window
+clears 22.5 degrees apart no longer caught mutant 27: between clears the
+channel's random walk moves the phase by about 9 degrees, enough to skip the
+sector. The clears are now 24 steps of 7.5 degrees. The same scratch build,
+run ``phase_step`` alone::
+
+    no force:    BENCH PASS, 0 mismatches, FIGURE phase_step_recovery_cycles 104
+    mutant 27:   FAILED, NOTE phase_step reading plan: 3427 mismatches plan cycle 461484 lane 4
+    mutant 103:  FAILED, NOTE phase_step reading plan: 14937 mismatches plan cycle 462991 lane 0
+
+Sign-off's mutation test of this bench has not been run.
