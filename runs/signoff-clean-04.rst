@@ -46,6 +46,21 @@ signoff-clean-03 (ECO flat timing setup +0.001 ns at SS, hold +0.005 ns at
 FF; insertion 475.8 ps, skew 60.1 ps; model check within 1.6 ps; top scan
 shift 36 chains, 29,414 flops).
 
+Checks of a588a77 on this build
+-------------------------------
+
+In a checkout of ``a588a77`` with ``build/`` linked to this run's build and
+the patches applied again (``make eco-source``, which leaves the layouts'
+stamps unchanged), ``signoff run --only design,bench`` passed at both ECO
+levels::
+
+    cpr_top_eco: PASS design 14 of 14, PASS bench 17 of 17; SIGNOFF PARTIAL
+      bench_phase_step_recovery_cycles=104 bench_phase_step_late_errors=0
+    tracker_eco: PASS design 14 of 14, PASS bench 15 of 15; SIGNOFF PARTIAL
+      bench_phase_step_recovery_cycles=111 bench_phase_step_late_errors=0
+
+The other checks, the mutation test among them, were not run on it.
+
 Not done
 --------
 
