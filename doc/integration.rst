@@ -96,7 +96,7 @@ Their trees are given 150 to 200 ps from the PLL's output pin at SS, and
 ``scan_clk``. They come out at 169.9 to 194.9 ps at SS, and our registers
 and SRAMs see ``clk_core`` 352.5 to 438.7 ps after the same pin (run
 signoff-clean-01). In release 1.1 the figures are 170.7 to 195.8 ps and
-361.9 to 475.8 ps (run signoff-clean-04). The subsystem's Liberty model
+361.9 to 475.8 ps (run signoff-clean-05). The subsystem's Liberty model
 holds no arc to these outputs, because the core clock starts inside it, so
 the chip takes these latencies from here.
 

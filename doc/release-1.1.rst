@@ -1,17 +1,14 @@
 Release 1.1
 ===========
 
-**Draft: release 1.1 is not made.** The last clean run (signoff-clean-04,
-commit ``d3bc36a``) failed both ECO configurations on the count of bench
-runs alone (14 against a limit of 12); commit ``a588a77`` mends that, and
-no clean run of it has been made. The figures below are those of
-signoff-clean-04, whose layouts the fix does not touch.
-
 Release 1.1 carries the fix for lasting phase steps (plan, section Phase
-steps) into release 1.0's layouts as a functional ECO at both levels. It is
-to be built by one ``make signoff`` from a clean checkout, which rebuilds
-release 1.0 unchanged and the ECO on its routed databases, and released by
-the release runs of the sign-off command on both ECO configurations.
+steps) into release 1.0's layouts as a functional ECO at both levels. One
+``make signoff`` from a clean checkout of commit ``805f4ba`` (run
+signoff-clean-05) rebuilt release 1.0 unchanged and the ECO on its routed
+databases, and gave SIGNOFF PASS on all four configurations (``tracker``,
+``cpr_top``, ``tracker_eco``, ``cpr_top_eco``) and on every own check. The
+release runs of the sign-off command on both ECO configurations passed on
+that build (run release-1.1).
 
 What changed
 ------------
@@ -81,7 +78,8 @@ cell moved:
 Measured targets
 ----------------
 
-From run signoff-clean-04 (commit ``d3bc36a``), release 1.0's in brackets.
+From run signoff-clean-05 (commit ``805f4ba``), release 1.0's in brackets
+(run signoff-clean-01).
 
 .. list-table::
    :header-rows: 1
@@ -141,10 +139,13 @@ Known limits
   section Known limits). No run makes the step that shows the second.
 - With W = 1 a step of about 180 degrees can leave a lane alternating
   between branches until its window is cleared; use W of 2 or more.
-- Partition mutant 95 survives in release 1.0's partition, mutant 20 in
-  the patched partition (equivalent after reset, proved by
-  ``make eco-mutant-proof``), and top mutant 17 (equivalent: it rotates the
-  rows of the delay line).
+- Sign-off's mutation test in run signoff-clean-05: partition 29 of 30 and
+  19 of 20 control, top 29 of 30 (one more proved equivalent) and 20 of 20
+  control. The survivors are partition mutant 20 (equivalent after reset,
+  proved by ``make eco-mutant-proof``), the control mutant of the framing
+  check's block strobe (mutant 95 in release 1.0, 96 here), which needs two
+  strobes in a row that ``make strobe-check`` asserts never come, and top
+  mutant 17 (equivalent: it rotates the rows of the delay line).
 - The subsystem's Liberty model has no arc for the core clock, as in
   release 1.0.
 

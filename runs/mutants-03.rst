@@ -81,4 +81,7 @@ run ``phase_step`` alone::
     mutant 27:   FAILED, NOTE phase_step reading plan: 3427 mismatches plan cycle 461484 lane 4
     mutant 103:  FAILED, NOTE phase_step reading plan: 14937 mismatches plan cycle 462991 lane 0
 
-Sign-off's mutation test of this bench has not been run.
+In the clean run signoff-clean-05 (commit ``805f4ba``) sign-off's mutation
+test of this bench caught both: ``cpr_top_eco`` 29 of 30 (one more proved
+equivalent; mutant 17 survives) and 20 of 20 of the control draw, with 12
+bench runs.

@@ -34,3 +34,7 @@ signoff-clean-04,tracker,route,0.021,0.000,0.010,1,0,4622.6,29994,2026-12-24 d3b
 signoff-clean-04,cpr_top,eco,0.075,0.000,0.011,1,0,4893.0,35617,2026-12-24 d3bc36a
 signoff-clean-04,tracker_eco,eco,0.021,0.000,0.008,84,0,4642.5,35564,2026-12-24 d3bc36a
 signoff-clean-04,cpr_top_eco,eco,0.001,0.000,0.005,362,0,5516.6,40407,2026-12-24 d3bc36a
+signoff-clean-05,tracker,route,0.021,0.000,0.010,1,0,4622.6,29994,2026-12-24 805f4ba
+signoff-clean-05,cpr_top,eco,0.075,0.000,0.011,1,0,4893.0,35617,2026-12-24 805f4ba
+signoff-clean-05,tracker_eco,eco,0.021,0.000,0.008,84,0,4642.5,35564,2026-12-24 805f4ba
+signoff-clean-05,cpr_top_eco,eco,0.001,0.000,0.005,362,0,5516.6,40407,2026-12-24 805f4ba
