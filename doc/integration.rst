@@ -220,11 +220,14 @@ levels (``doc/release-1.1.rst``). For the chip:
   layers, pin order and die size at both levels, the same PLL keep-out and
   the same power grid and bump pattern. The sign-off command's frozen check
   holds each against release 1.0's database.
-- Every view changes in content and must be taken again as a set: GDS,
-  LEF abstract (written again from the ECO's layout), Liberty at SS, TT and
-  FF, gate netlist, SPEF and the hand-off SDC. ``make eco-handoff`` writes
-  them to ``build/eco/handoff`` with a manifest, as ``make handoff`` does
-  for release 1.0.
+- The views must be taken again as a set: GDS, LEF abstract, Liberty at
+  SS, TT and FF, gate netlist, SPEF and the hand-off SDC. ``make
+  eco-handoff`` writes them to ``build/eco/handoff`` with a manifest, as
+  ``make handoff`` does for release 1.0 (run release-1.1). The top's LEF
+  abstract, written again from the ECO's layout, is byte for byte release
+  1.0's; the partition's adds obstructions over the whole die on the SLVT
+  implant layers, since its ECO placed SLVT cells. Every other view changes
+  in content.
 - The register map, reset order and ``core_ready`` are unchanged. The
   estimate round trip grows from 23 to 25 cycles, inside the macro, against
   the limit of 32.

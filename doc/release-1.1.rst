@@ -124,7 +124,8 @@ What is delivered
 ``make handoff`` (GDS, LEF, Liberty at SS, TT and FF, gate netlist, SPEF,
 SDC for func and shift, the PLL's views) from the ECO's databases of both
 levels into ``build/eco/handoff``, with a manifest of size, SHA-256, make
-target and commit. The integration notes say what changed for the chip:
+target and commit: 28 files from the build of signoff-clean-05 (run
+release-1.1). The integration notes say what changed for the chip:
 the views' contents, not the pins or the outline.
 
 Known limits

@@ -42,6 +42,17 @@ order, outline and placement: 0 changes each)::
     cells moved             0         0
     nets routed again  20,367    13,389
 
+Before and after the ECO, in this run (release 1.0's configuration against
+the ECO's; ``phase_step`` before the fix from run phase-step-01)::
+
+                              tracker            cpr_top
+    setup slack, SS           +26.7 -> +29.4 ps  +75.2 -> +1.3 ps
+    hold slack, FF             +9.3 ->  +8.3 ps  +10.0 -> +4.6 ps
+    power, TT                 25.19 -> 26.20 mW  222.8 -> 231.9 mW
+    phase_step steps failing  62 of 66 -> 0 of 66 (top bench)
+    worst recovery            never -> 111 cycles (partition), 104 cycles (top)
+    late wrong decisions      3,106,288 -> 0
+
 The layouts are those of signoff-clean-03 and -04 to the figure: no stage
 input of the layout changed since ``e157bcd``.
 
