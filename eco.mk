@@ -1,7 +1,7 @@
 # FUNCTIONAL ECO ON THE ROUTED PARTITION
 # The patches in eco/ are applied to a copy of the sources, the copy is synthesized with the flow's
-# script, and the logic difference goes into release 1.0's routed database. The frozen build in
-# build/tracker stays as make builds it.
+# script, and the logic difference goes into the routed database that make builds from the
+# unpatched sources, which stays as it is. With no patch in eco/ there is no ECO to build.
 ECO_DIR     := build/eco
 ECO_SRC     := $(ECO_DIR)/src
 ECO_BUILD   := $(ECO_DIR)/tracker
@@ -156,7 +156,7 @@ eco-clean:
 	rm -rf $(ECO_DIR)
 
 # TOP LEVEL
-# The top takes the partition's new views, and its own logic difference goes into release 1.0's
+# The top takes the partition's new views, and its own logic difference goes into the frozen
 # routed top database in the same way.
 ECO_TOP_BUILD   := $(ECO_DIR)/cpr_top
 ECO_TOP_LOGS    := $(ECO_TOP_BUILD)/logs
@@ -192,7 +192,7 @@ $(ECO_TOP_BUILD)/cones.txt: $(ECO_TOP_BUILD)/cones.stamp
 
 eco-top-cones: $(ECO_TOP_BUILD)/cones.txt
 
-# The top's ECO starts from release 1.0's final database and its extraction.
+# The top's ECO starts from the frozen top's final database and its extraction.
 ECO_TOP_SCRIPTS := flow/cpr_top/libraries.tcl flow/cpr_top/shift_mode.tcl flow/cpr_top/eco_functional.tcl flow/eco_patch.tcl \
                    flow/cpr_top/eco_scan_enable.tcl flow/cpr_top/eco_clock_leaves.tcl flow/cpr_top/eco_steps.tcl $(ROUTER_HOOKS)
 
@@ -247,36 +247,3 @@ $(addprefix eco-,$(ECO_RTL_CHECKS)): eco-%: $(ECO_SRC)/applied
 	$(MAKE) -C $(ECO_SRC) $*
 
 .PHONY: $(addprefix eco-,$(ECO_LAYOUT_CHECKS) $(ECO_RTL_CHECKS))
-
-# MUTANT PROOF
-# Sign-off's mutation test inverts u_correlator.cross_real[26] at the register's Q. A twin register
-# with that inversion is bound into the patched correlator, and k-induction from a reset in the first
-# cycle proves that at run step 11, the one step that takes far_branch into state, the twin reads as
-# cross_real and gives the same far_branch. The job names the patched copy by its path from the top
-# folder, so it runs from there.
-MUTANT_DIR     := $(ECO_DIR)/mutant_proof
-MUTANT_JOB     := tests/mutant_proof/cross_real_twin.sby
-MUTANT_SECONDS := 600
-
-# $(1) task
-mutant_run = timeout $(MUTANT_SECONDS) sby -f -d $(MUTANT_DIR)/$(1) $(MUTANT_JOB) $(1) > $(MUTANT_DIR)/$(1).log 2>&1
-
-eco-mutant-proof: $(ECO_SRC)/applied
-	@mkdir -p $(MUTANT_DIR)
-	@$(call mutant_run,proof) || { tail -20 $(MUTANT_DIR)/proof.log; exit 1; }
-	@grep -E 'summary: (engine_0|successful)|DONE' $(MUTANT_DIR)/proof.log
-	@grep -q 'DONE (PASS, rc=0)' $(MUTANT_DIR)/proof.log
-
-# The inverted Q in the hold path flips the twin every cycle, so after step 4 its read differs at
-# even steps and the same properties at step 10 must fail induction. Step 10 lies over 60 cycles
-# after reset, beyond the base case, so the job ends UNKNOWN with the induction's counterexample.
-eco-mutant-proof-bad: $(ECO_SRC)/applied
-	@mkdir -p $(MUTANT_DIR)
-	@$(call mutant_run,bad); test $$? -eq 4 || { tail -20 $(MUTANT_DIR)/bad.log; exit 1; }
-	@grep -E 'summary: (engine_0|  failed)|DONE' $(MUTANT_DIR)/bad.log
-	@grep -q 'returned pass for basecase' $(MUTANT_DIR)/bad.log
-	@grep -q 'returned FAIL for induction' $(MUTANT_DIR)/bad.log
-	@grep -q 'failed assertion .* at cross_real_twin.sv' $(MUTANT_DIR)/bad.log
-	@grep -q 'DONE (UNKNOWN, rc=4)' $(MUTANT_DIR)/bad.log
-
-.PHONY: eco-mutant-proof eco-mutant-proof-bad

@@ -66,7 +66,8 @@
       "+test=lock",
       "+test=resets",
       "+test=idle",
-      "+test=drift"
+      "+test=drift",
+      "+test=phase_step"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_tracker_0"

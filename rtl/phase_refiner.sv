@@ -37,15 +37,36 @@ module phase_refiner (
   logic signed [10:0] detector_term [4];
   logic               inphase_negative;
   logic               quadrature_negative;
-  logic signed [9:0]  slip_real;
-  logic signed [9:0]  slip_imag;
-  logic        [9:0]  slip_real_magnitude;
-  logic        [9:0]  slip_imag_magnitude;
+  logic               column_negative;
+  logic signed [9:0]  pilot_x_real;
+  logic signed [9:0]  pilot_x_imag;
+  logic signed [9:0]  pilot_y_real;
+  logic signed [9:0]  pilot_y_imag;
+  logic signed [10:0] slip_real;
+  logic signed [10:0] slip_imag;
+  logic        [10:0] slip_real_magnitude;
+  logic        [10:0] slip_imag_magnitude;
   logic        [1:0]  slip_now;
+  logic signed [13:0] turned_x;
+  logic signed [13:0] turned_y;
 
   logic signed [10:0] term_register [4];
   logic        [2:0]  loop_valid;            // one cycle to three cycles after the output register
-  logic        [1:0]  slip_quadrant [3];
+  logic        [1:0]  slip_quadrant [2];
+  logic               pilot_check [2];
+  logic signed [13:0] pilot_x [2];
+  logic signed [13:0] pilot_y [2];
+  logic        [15:0] pilot_angle;
+  logic signed [13:0] middle_x;
+  logic signed [13:0] middle_y;
+  logic        [15:0] middle_angle;
+  logic signed [13:0] step_x;
+  logic signed [13:0] final_x;
+  logic signed [13:0] last_x;
+  logic signed [13:0] final_y;
+  logic        [15:0] final_angle;
+  logic        [15:0] pilot_error;
+  logic        [15:0] pilot_correction;
   logic signed [12:0] phase_error;
   logic signed [24:0] scaled_error;
   logic signed [24:0] integral_increment;
@@ -171,38 +192,124 @@ module phase_refiner (
   end
 
   // SLIP CHECK
-  assign slip_real = (inphase_negative ? -10'(decided_real[0]) : 10'(decided_real[0]))
-                   + (quadrature_negative ? -10'(decided_imag[0]) : 10'(decided_imag[0]));
-  assign slip_imag = (inphase_negative ? -10'(decided_imag[0]) : 10'(decided_imag[0]))
-                   - (quadrature_negative ? -10'(decided_real[0]) : 10'(decided_real[0]));
-  assign slip_real_magnitude = slip_real[9] ? -slip_real : slip_real;
-  assign slip_imag_magnitude = slip_imag[9] ? -slip_imag : slip_imag;
+  // Both polarizations of the pilot symbol are taken, Y with the column sign.
+  assign column_negative = number_pipe[3][0];
+  assign pilot_x_real = (inphase_negative ? -10'(decided_real[0]) : 10'(decided_real[0]))
+                      + (quadrature_negative ? -10'(decided_imag[0]) : 10'(decided_imag[0]));
+  assign pilot_x_imag = (inphase_negative ? -10'(decided_imag[0]) : 10'(decided_imag[0]))
+                      - (quadrature_negative ? -10'(decided_real[0]) : 10'(decided_real[0]));
+  assign pilot_y_real = ((inphase_negative ^ column_negative) ? -10'(decided_real[1]) : 10'(decided_real[1]))
+                      + ((quadrature_negative ^ column_negative) ? -10'(decided_imag[1]) : 10'(decided_imag[1]));
+  assign pilot_y_imag = ((inphase_negative ^ column_negative) ? -10'(decided_imag[1]) : 10'(decided_imag[1]))
+                      - ((quadrature_negative ^ column_negative) ? -10'(decided_real[1]) : 10'(decided_real[1]));
+  assign slip_real = 11'(pilot_x_real) + 11'(pilot_y_real);
+  assign slip_imag = 11'(pilot_x_imag) + 11'(pilot_y_imag);
+  assign slip_real_magnitude = slip_real[10] ? -slip_real : slip_real;
+  assign slip_imag_magnitude = slip_imag[10] ? -slip_imag : slip_imag;
 
   always_comb begin
     if (!pilot_pipe[3]) begin
       slip_now = 2'd0;
     end else if (slip_real_magnitude >= slip_imag_magnitude) begin
-      slip_now = slip_real[9] ? 2'd2 : 2'd0;
+      slip_now = slip_real[10] ? 2'd2 : 2'd0;
     end else begin
-      slip_now = slip_imag[9] ? 2'd3 : 2'd1;
+      slip_now = slip_imag[10] ? 2'd3 : 2'd1;
     end
   end
 
+  // PILOT ANGLE
+  // The pilot product is turned back by its quadrant and scaled by 2, so the
+  // CORDIC below measures what is left, within 45 degrees.
+  always_comb begin
+    case (slip_now)
+      2'd0: begin
+        turned_x = 14'(slip_real) <<< 1;
+        turned_y = 14'(slip_imag) <<< 1;
+      end
+      2'd1: begin
+        turned_x = 14'(slip_imag) <<< 1;
+        turned_y = -(14'(slip_real) <<< 1);
+      end
+      2'd2: begin
+        turned_x = -(14'(slip_real) <<< 1);
+        turned_y = -(14'(slip_imag) <<< 1);
+      end
+      default: begin
+        turned_x = -(14'(slip_imag) <<< 1);
+        turned_y = 14'(slip_real) <<< 1;
+      end
+    endcase
+  end
+
+  always_comb begin
+    middle_x = pilot_x[0];
+    middle_y = pilot_y[0];
+    middle_angle = '0;
+    for (int step = 1; step <= 3; step++) begin
+      if (middle_y >= 0) begin
+        step_x = middle_x + (middle_y >>> step);
+        middle_y = middle_y - (middle_x >>> step);
+        middle_angle = middle_angle + cpr_tables_pkg::cordic_angle(step);
+      end else begin
+        step_x = middle_x - (middle_y >>> step);
+        middle_y = middle_y + (middle_x >>> step);
+        middle_angle = middle_angle - cpr_tables_pkg::cordic_angle(step);
+      end
+      middle_x = step_x;
+    end
+  end
+
+  always_comb begin
+    final_x = pilot_x[1];
+    final_y = pilot_y[1];
+    final_angle = pilot_angle;
+    for (int step = 4; step <= 5; step++) begin
+      if (final_y >= 0) begin
+        last_x = final_x + (final_y >>> step);
+        final_y = final_y - (final_x >>> step);
+        final_angle = final_angle + cpr_tables_pkg::cordic_angle(step);
+      end else begin
+        last_x = final_x - (final_y >>> step);
+        final_y = final_y + (final_x >>> step);
+        final_angle = final_angle - cpr_tables_pkg::cordic_angle(step);
+      end
+      final_x = last_x;
+    end
+    pilot_error = {slip_quadrant[1], 14'd0} + final_angle;
+  end
+
   // LOOP FILTER
+  // Errors within 11.25 degrees are left to the loop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       loop_valid <= '0;
       status_slip <= 1'b0;
-      for (int stage = 0; stage < 3; stage++) begin
+      pilot_correction <= '0;
+      for (int stage = 0; stage < 2; stage++) begin
         slip_quadrant[stage] <= '0;
+        pilot_check[stage] <= 1'b0;
       end
     end else begin
       loop_valid <= {loop_valid[1:0], sym_out_valid};
       status_slip <= (slip_now != 2'd0);
       slip_quadrant[0] <= slip_now;
       slip_quadrant[1] <= slip_quadrant[0];
-      slip_quadrant[2] <= slip_quadrant[1];
+      pilot_check[0] <= pilot_pipe[3];
+      pilot_check[1] <= pilot_check[0];
+      if (pilot_check[1] && ($signed(pilot_error) > 16'sd2048 || $signed(pilot_error) < -16'sd2048)) begin
+        pilot_correction <= pilot_error;
+      end else begin
+        pilot_correction <= '0;
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    pilot_x[0] <= turned_x;
+    pilot_y[0] <= turned_y;
+    pilot_x[1] <= middle_x;
+    pilot_y[1] <= middle_y;
+    pilot_angle <= middle_angle;
   end
 
   always_ff @(posedge clk) begin
@@ -236,7 +343,7 @@ module phase_refiner (
     if (!rst_n || !loop_valid[2]) begin
       phase_accumulator <= '0;
     end else begin
-      phase_accumulator <= phase_accumulator + proportional + integral + {slip_quadrant[2], 22'd0};
+      phase_accumulator <= phase_accumulator + proportional + integral + {pilot_correction, 8'd0};
     end
   end
 

@@ -42,6 +42,8 @@ module pilot_correlator (
   logic        [2:0]  run_window;
 
   logic               determinant_step;
+  logic               reference_x_step;
+  logic               reference_y_step;
   logic               row_x_step;
   logic               row_y_step;
   logic        [1:0]  first_component;
@@ -64,7 +66,20 @@ module pilot_correlator (
   logic        [15:0] start_angle;
   logic        [15:0] cordic_result;
 
+  logic               reference_valid;
+  logic signed [11:0] reference_real [4];
+  logic signed [11:0] reference_imag [4];
+  logic signed [26:0] cross_real_next;
+  logic signed [26:0] cross_imag_next;
+  logic signed [26:0] cross_real;
+  logic signed [26:0] cross_imag;
+  logic        [26:0] cross_real_magnitude;
+  logic        [26:0] cross_imag_magnitude;
+  logic        [2:0]  cross_octant;
+  logic        [15:0] cross_angle;
+
   logic        [15:0] half_angle;
+  logic        [15:0] branch_reference;
   logic signed [15:0] branch_difference;
   logic               far_branch;
   logic        [15:0] block_angle;
@@ -179,10 +194,14 @@ module pilot_correlator (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       determinant_step <= 1'b0;
+      reference_x_step <= 1'b0;
+      reference_y_step <= 1'b0;
       row_x_step <= 1'b0;
       row_y_step <= 1'b0;
     end else begin
       determinant_step <= block_open && !blk_strobe && block_cycle == 6'd56;
+      reference_x_step <= (run_step == 4'd1);
+      reference_y_step <= (run_step == 4'd2);
       row_x_step <= (run_step == 4'd12);
       row_y_step <= (run_step == 4'd13);
     end
@@ -205,9 +224,10 @@ module pilot_correlator (
   end
 
   // SHARED MULTIPLIERS
-  // Step 1 forms the determinant products, steps 13 and 14 rotate rows X
-  // and Y by the block angle.
-  assign first_component = row_y_step ? 2'd2 : 2'd0;
+  // Step 1 forms the determinant products, steps 2 and 3 the products of
+  // rows X and Y with the reference matrix, and steps 13 and 14 rotate rows
+  // X and Y by the block angle.
+  assign first_component = (row_y_step || reference_y_step) ? 2'd2 : 2'd0;
   assign second_component = first_component + 2'd1;
 
   always_comb begin
@@ -223,6 +243,9 @@ module pilot_correlator (
       if (determinant_step) begin
         right_operand[index] = index[0] ? correlation_imag[index < 4 ? 3 : 2]
                                         : correlation_real[index < 4 ? 3 : 2];
+      end else if (reference_x_step || reference_y_step) begin
+        right_operand[index] = index[0] ? reference_imag[index < 4 ? first_component : second_component]
+                                        : reference_real[index < 4 ? first_component : second_component];
       end else begin
         right_operand[index] = index[0] ? rotation_sine : rotation_cosine;
       end
@@ -230,7 +253,7 @@ module pilot_correlator (
   end
 
   always_ff @(posedge clk) begin
-    if (determinant_step || row_x_step || row_y_step) begin
+    if (determinant_step || reference_x_step || reference_y_step || row_x_step || row_y_step) begin
       for (int index = 0; index < 8; index++) begin
         product[index] <= left_operand[index] * right_operand[index];
       end
@@ -251,6 +274,47 @@ module pilot_correlator (
                       | (determinant_imag_next[24] ? -determinant_imag_next : determinant_imag_next);
     end
   end
+
+  // MATRIX REFERENCE
+  // The window sum before this block stands for the matrix. A fixed shift
+  // brings it to the multiplier width, since only its direction counts.
+  assign reference_valid = (window_fill != 6'd0);
+
+  always_comb begin
+    for (int component = 0; component < 4; component++) begin
+      reference_real[component] = 12'(window_real[component] >>> 6);
+      reference_imag[component] = 12'(window_imag[component] >>> 6);
+    end
+  end
+
+  assign cross_real_next = 27'(product[0]) + 27'(product[1]) + 27'(product[4]) + 27'(product[5]);
+  assign cross_imag_next = 27'(product[2]) - 27'(product[3]) + 27'(product[6]) - 27'(product[7]);
+
+  always_ff @(posedge clk) begin
+    if (run_step == 4'd3) begin
+      cross_real <= cross_real_next;
+      cross_imag <= cross_imag_next;
+    end else if (run_step == 4'd4) begin
+      cross_real <= cross_real + cross_real_next;
+      cross_imag <= cross_imag + cross_imag_next;
+    end
+  end
+
+  // The octant of the sum, counted from the positive real axis, places the
+  // channel phase within 22.5 degrees, which is all the branch needs.
+  assign cross_real_magnitude = cross_real[26] ? -cross_real : cross_real;
+  assign cross_imag_magnitude = cross_imag[26] ? -cross_imag : cross_imag;
+
+  always_comb begin
+    case ({cross_real[26], cross_imag[26]})
+      2'b00: cross_octant = (cross_real_magnitude >= cross_imag_magnitude) ? 3'd0 : 3'd1;
+      2'b10: cross_octant = (cross_real_magnitude >= cross_imag_magnitude) ? 3'd3 : 3'd2;
+      2'b11: cross_octant = (cross_real_magnitude >= cross_imag_magnitude) ? 3'd4 : 3'd5;
+      default: cross_octant = (cross_real_magnitude >= cross_imag_magnitude) ? 3'd7 : 3'd6;
+    endcase
+  end
+
+  assign cross_angle = {cross_octant, 13'h1000};
 
   // NORMALIZATION
   // The bit length of the larger magnitude equals that of the OR of both.
@@ -284,7 +348,8 @@ module pilot_correlator (
 
   // HALF ANGLE AND BRANCH
   assign half_angle = cordic_result >> 1;
-  assign branch_difference = half_angle - previous_angle;
+  assign branch_reference = reference_valid ? cross_angle : previous_angle;
+  assign branch_difference = half_angle - branch_reference;
   assign far_branch = (branch_difference < -16'sd16384) || (branch_difference > 16'sd16383);
 
   always_ff @(posedge clk) begin

@@ -64,3 +64,17 @@ reason = "scan flops are swapped in after the floorplan and stitched by place af
 [[retimed]]
 registers = ["u_corrector.column_real*", "u_corrector.column_imag*", "u_interpolator.current_matrix*", "u_refiner.term_register*"]
 reason = "register names differ between synthesis and the RTL reader; proved equal by the flow's equivalence run"
+
+# Recovery from a lasting phase step (plan, section Phase steps).
+[[goal]]
+figure = "bench_phase_step_recovery_cycles"
+max = 384
+
+[[goal]]
+figure = "bench_phase_step_late_errors"
+max = 0
+
+# Power on the workload at TT (plan, section Power).
+[[goal]]
+figure = "power_mw"
+max = 21.0

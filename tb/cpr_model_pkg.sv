@@ -100,6 +100,38 @@ package cpr_model_pkg;
     out_im = sa * im - sb * re;
   endfunction
 
+  // Angle of the pilot product, turned back to its quadrant first
+  function automatic int pilot_error(int w_re, int w_im, int quadrant);
+    int x;
+    int y;
+    int z;
+    int x_next;
+
+    case (quadrant)
+      0: begin x = w_re;  y = w_im;  end
+      1: begin x = w_im;  y = -w_re; end
+      2: begin x = -w_re; y = -w_im; end
+      default: begin x = -w_im; y = w_re; end
+    endcase
+    x = 2 * x;
+    y = 2 * y;
+
+    z = 0;
+    for (int i = 1; i <= 5; i++) begin
+      if (y >= 0) begin
+        x_next = x + (y >>> i);
+        y = y - (x >>> i);
+        z = z + cordic_table[i];
+      end else begin
+        x_next = x - (y >>> i);
+        y = y + (x >>> i);
+        z = z - cordic_table[i];
+      end
+      x = x_next;
+    end
+    return (16384 * quadrant + z) & 16'hFFFF;
+  endfunction
+
   function automatic int slice(int value);
     if (value < -32) return -48;
     if (value < 0) return -16;
@@ -109,7 +141,17 @@ package cpr_model_pkg;
 
   // BLOCK PHASE
 
-  function automatic int block_angle(int c [8], int previous);
+  // Octant of a complex value, counted from the positive real axis
+  function automatic int octant(int re, int im);
+    bit wide;
+    wide = ((re < 0) ? -re : re) >= ((im < 0) ? -im : im);
+    if (re >= 0 && im >= 0) return wide ? 0 : 1;
+    if (re < 0 && im >= 0) return wide ? 3 : 2;
+    if (re < 0) return wide ? 4 : 5;
+    return wide ? 7 : 6;
+  endfunction
+
+  function automatic int block_angle(int c [8], int previous, int window [8], int fill);
     int d_re;
     int d_im;
     int magnitude;
@@ -119,7 +161,12 @@ package cpr_model_pkg;
     int z;
     int x_next;
     int half;
+    int reference;
     int difference;
+    int mean_re;
+    int mean_im;
+    int x_re;
+    int x_im;
 
     d_re = c[0] * c[6] - c[1] * c[7] - (c[2] * c[4] - c[3] * c[5]);
     d_im = c[0] * c[7] + c[1] * c[6] - (c[2] * c[5] + c[3] * c[4]);
@@ -149,8 +196,21 @@ package cpr_model_pkg;
       x = x_next;
     end
 
+    // Branch against the window, or the last angle when it is empty
     half = (z & 16'hFFFF) >> 1;
-    difference = wrap16(half - previous);
+    reference = previous;
+    if (fill >= 1) begin
+      x_re = 0;
+      x_im = 0;
+      for (int k = 0; k < 4; k++) begin
+        mean_re = window[2 * k] >>> 6;
+        mean_im = window[2 * k + 1] >>> 6;
+        x_re += c[2 * k] * mean_re + c[2 * k + 1] * mean_im;
+        x_im += c[2 * k + 1] * mean_re - c[2 * k] * mean_im;
+      end
+      reference = 8192 * octant(x_re, x_im) + 4096;
+    end
+    difference = wrap16(half - reference);
     if (difference < -16384 || difference > 16383) return (half + 32768) & 16'hFFFF;
     return half;
   endfunction
@@ -201,7 +261,7 @@ package cpr_model_pkg;
   // PARTITION TIMING
   // In cycles of the partition's input register
 
-  localparam int ESTIMATE_ARRIVAL = 16;    // est_in register, after block cycle 63
+  localparam int ESTIMATE_ARRIVAL = 18;    // est_in register, after block cycle 63
   localparam int ESTIMATE_LOAD = 7;        // inverse, from est_in to the pending estimate
   localparam int SEGMENT_LEAD = 5;         // segment start, before its symbol's output register
   localparam int CUT_NOTICE = 7;           // end of a cut block, after the new block cycle 0
@@ -273,6 +333,7 @@ package cpr_model_pkg;
     int estimate_angle [LANES];
     int estimate_matrix [LANES][8];
     bit delivered_previous [LANES];
+    bit other_branch [LANES];        // branch taken in the last fusion
     int previous_fused_block;
 
     // Fusion
@@ -345,6 +406,7 @@ package cpr_model_pkg;
         last_good[i] = 0;
         estimate_valid[i] = 0;
         delivered_previous[i] = 0;
+        other_branch[i] = 0;
         arriving[i].delete();
         accepted[i].delete();
         for (int t = 0; t < 256; t++) begin
@@ -642,7 +704,7 @@ package cpr_model_pkg;
         return;
       end
 
-      theta = block_angle(correlation[lane], theta_previous[lane]);
+      theta = block_angle(correlation[lane], theta_previous[lane], window_sum[lane], window_fill[lane]);
       theta_previous[lane] = theta;
       c = cos_of(theta);
       s = sin_of(theta);
@@ -676,12 +738,16 @@ package cpr_model_pkg;
 
     function void fuse(int block);
       bit present [LANES];
+      bit keep_branch [LANES];
       int unwrapped [LANES];
+      int difference [LANES];
       int matrix [LANES][8];
       int count;
       int reference_phase;
-      int difference;
-      int difference_sum;
+      int pivot;
+      int offset;
+      int step;
+      int step_sum;
       int phase;
       bit left_present;
       bit right_present;
@@ -694,6 +760,7 @@ package cpr_model_pkg;
       for (int i = 0; i < LANES; i++) begin
         present[i] = top_config.enable[i] && estimate_valid[i];
         if (present[i]) count++;
+        keep_branch[i] = common_known && previous_fused_block == ((block - 1) & 255) && delivered_previous[i];
         if (previous_fused_block == ((block - 1) & 255) && top_config.enable[i] && delivered_previous[i] && !present[i])
           flag_missed[i] = 1;
         delivered_previous[i] = present[i];
@@ -708,21 +775,44 @@ package cpr_model_pkg;
         end
       end
 
-      difference_sum = 0;
+      // Branch of each lane
       for (int i = 0; i < LANES; i++) begin
         if (!present[i]) continue;
         unwrapped[i] = (estimate_angle[i] - int'(top_config.offsets[16 * i +: 16])) & 16'hFFFF;
-        difference = wrap16(unwrapped[i] - reference_phase);
-        if (difference < -16384 || difference > 16383) begin
+        difference[i] = wrap16(unwrapped[i] - reference_phase);
+        if (!keep_branch[i]) other_branch[i] = difference[i] < -16384 || difference[i] > 16383;
+        if (other_branch[i]) begin
           unwrapped[i] = (unwrapped[i] + 32768) & 16'hFFFF;
-          difference = wrap16(unwrapped[i] - reference_phase);
+          difference[i] = wrap16(unwrapped[i] - reference_phase);
           for (int k = 0; k < 8; k++) matrix[i][k] = -estimate_matrix[i][k];
         end else begin
           for (int k = 0; k < 8; k++) matrix[i][k] = estimate_matrix[i][k];
         end
-        difference_sum += difference;
       end
-      phase = (reference_phase + ((difference_sum * lane_table[count]) >>> 12)) & 16'hFFFF;
+
+      // Pivot, then the steps of the lanes near it
+      pivot = -1;
+      for (int i = LANES - 1; i >= 0; i--) begin
+        if (present[i] && difference[i] >= -8192 && difference[i] < 8192) pivot = i;
+      end
+      if (pivot < 0) begin
+        for (int i = LANES - 1; i >= 0; i--) if (present[i]) pivot = i;
+      end
+      count = 0;
+      step_sum = 0;
+      for (int i = 0; i < LANES; i++) begin
+        if (!present[i]) continue;
+        offset = wrap16(unwrapped[i] - unwrapped[pivot]);
+        if (offset < -16384 || offset >= 16384) continue;
+
+        // Taper beyond an eighth of a turn
+        if (offset >= 8192) step = difference[pivot] + 16384 - offset;
+        else if (offset < -8192) step = difference[pivot] - 16384 - offset;
+        else step = difference[pivot] + offset;
+        step_sum += step;
+        count++;
+      end
+      phase = (reference_phase + ((step_sum * lane_table[count]) >>> 12)) & 16'hFFFF;
       common_phase = phase;
       common_known = 1;
 
@@ -791,7 +881,10 @@ package cpr_model_pkg;
       int ki;
       int w_re;
       int w_im;
+      int y_w_re;
+      int y_w_im;
       int quadrant;
+      int alpha;
       bit symbol_valid;
       int count_position;
       longint segment_cycle;
@@ -893,12 +986,14 @@ package cpr_model_pkg;
         accumulator[lane] = accumulator[lane] + ((256 * error) >>> kp) + integral[lane];
         if (delayed_pilot) begin
           pilot_product(j, z[0], z[1], w_re, w_im);
+          pilot_product(j, z[2], z[3], y_w_re, y_w_im);
+          w_re += pilot_sign(j) * y_w_re;
+          w_im += pilot_sign(j) * y_w_im;
           if (abs_value(w_re) >= abs_value(w_im)) quadrant = (w_re >= 0) ? 0 : 2;
           else quadrant = (w_im >= 0) ? 1 : 3;
-          accumulator[lane] += quadrant << 22;
-          if (quadrant != 0) begin
-            flag_slip[lane] = 1;
-          end
+          if (quadrant != 0) flag_slip[lane] = 1;
+          alpha = pilot_error(w_re, w_im, quadrant);
+          if (abs_value(wrap16(alpha)) > 2048) accumulator[lane] += alpha << 8;
         end
         accumulator[lane] = accumulator[lane] & 24'hFFFFFF;
       end

@@ -53,7 +53,8 @@ package cpr_stimulus_pkg;
 
     real h_re [LANES][4];            // XX, XY, YX, YY
     real h_im [LANES][4];
-    real lane_offset [LANES];        // radians
+    real lane_offset [LANES];        // radians, as calibrated
+    real lane_phase [LANES];         // radians added to one lane after calibration
     real common_phase;
     real phase_step_size;            // radians of random walk per symbol
     real frequency_offset;           // radians per symbol, a steady laser offset
@@ -93,6 +94,7 @@ package cpr_stimulus_pkg;
         h_re[i][3] = gain * loss * $cos(angle);
         h_im[i][3] = 0.0;
         lane_offset[i] = 2.0 * PI * random.uniform();
+        lane_phase[i] = 0.0;
       end
     endfunction
 
@@ -113,6 +115,10 @@ package cpr_stimulus_pkg;
 
     function void add_phase(real radians);
       common_phase += radians;
+    endfunction
+
+    function void add_lane_phase(int lane, real radians);
+      lane_phase[lane] += radians;
     endfunction
 
     // One cycle of all lanes. The pilot goes on symbol 0 in block cycles 8,
@@ -145,7 +151,7 @@ package cpr_stimulus_pkg;
           end
           for (int k = 0; k < 4; k++) sent[64 * i + 32 * symbol + 8 * k +: 8] = 8'(tx[k]);
 
-          phase = common_phase + lane_offset[i];
+          phase = common_phase + lane_offset[i] + lane_phase[i];
           for (int row = 0; row < 2; row++) begin
             real a_re;
             real a_im;

@@ -24,7 +24,7 @@ latency:
 	@$(call sim_check,$(TEST_BUILD)/latency,latency_probe_tb,,$(KIT_CELL_MODELS)) || { tail -20 $(TEST_BUILD)/latency/sim.log; exit 1; }
 	@grep -E '^(NOTE|FIGURE|PROBE)' $(TEST_BUILD)/latency/sim.log
 
-# The real round trip is 23 cycles, so a limit of 20 must fail.
+# The real round trip is 25 cycles, so a limit of 20 must fail.
 latency-bad:
 	@mkdir -p $(TEST_BUILD)/latency-bad
 	@printf '%s\n' $(LATENCY_SOURCES) > $(TEST_BUILD)/latency-bad/files.f
@@ -130,3 +130,35 @@ strobe-check-bad: $(STROBE_DIR)/obj/bench
 	@grep 'block strobe high in two cycles in a row' $(STROBE_DIR)/bad.log
 
 .PHONY: strobe-check strobe-check-bad
+# MUTANT PROOF
+# Sign-off's mutation test inverts u_correlator.cross_real[26] at the register's Q. A twin register
+# with that inversion is bound into the correlator, and k-induction from a reset in the first
+# cycle proves that at run step 11, the one step that takes far_branch into state, the twin reads as
+# cross_real and gives the same far_branch. The job names the sources by their path from the top folder,
+# so it runs from there.
+MUTANT_DIR     := $(TEST_BUILD)/mutant_proof
+MUTANT_JOB     := tests/mutant_proof/cross_real_twin.sby
+MUTANT_SECONDS := 600
+
+# $(1) task
+mutant_run = timeout $(MUTANT_SECONDS) sby -f -d $(MUTANT_DIR)/$(1) $(MUTANT_JOB) $(1) > $(MUTANT_DIR)/$(1).log 2>&1
+
+mutant-proof:
+	@mkdir -p $(MUTANT_DIR)
+	@$(call mutant_run,proof) || { tail -20 $(MUTANT_DIR)/proof.log; exit 1; }
+	@grep -E 'summary: (engine_0|successful)|DONE' $(MUTANT_DIR)/proof.log
+	@grep -q 'DONE (PASS, rc=0)' $(MUTANT_DIR)/proof.log
+
+# The inverted Q in the hold path flips the twin every cycle, so after step 4 its read differs at
+# even steps and the same properties at step 10 must fail induction. Step 10 lies over 60 cycles
+# after reset, beyond the base case, so the job ends UNKNOWN with the induction's counterexample.
+mutant-proof-bad:
+	@mkdir -p $(MUTANT_DIR)
+	@$(call mutant_run,bad); test $$? -eq 4 || { tail -20 $(MUTANT_DIR)/bad.log; exit 1; }
+	@grep -E 'summary: (engine_0|  failed)|DONE' $(MUTANT_DIR)/bad.log
+	@grep -q 'returned pass for basecase' $(MUTANT_DIR)/bad.log
+	@grep -q 'returned FAIL for induction' $(MUTANT_DIR)/bad.log
+	@grep -q 'failed assertion .* at cross_real_twin.sv' $(MUTANT_DIR)/bad.log
+	@grep -q 'DONE (UNKNOWN, rc=4)' $(MUTANT_DIR)/bad.log
+
+.PHONY: mutant-proof mutant-proof-bad
