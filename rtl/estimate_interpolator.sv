@@ -10,6 +10,7 @@ module estimate_interpolator (
   input  logic                                 upcoming_block_start,
   input  logic                                 upcoming_valid,
   input  logic                                 delayed_valid,
+  input  logic                                 test_enable,
   output logic [7:0][cpr_pkg::COEFF_WIDTH-1:0] coefficients,    // for the symbol at the delay output
   output logic [15:0]                          pilot_phase,
   output logic [1:0]                           pilot_number,
@@ -51,6 +52,9 @@ module estimate_interpolator (
   logic signed [WIDTH+5:0]      matrix_sum [8];    // 64 A(k-1) + q (A(k) - A(k-1))
   logic        [21:0]           phase_sum;         // 64 phi(k-1) + q wrap(phi(k) - phi(k-1))
 
+  logic                         receive_clock;
+  logic                         segment_clock;
+
   // EST_IN INPUT REGISTER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -60,7 +64,14 @@ module estimate_interpolator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_receive (
+    .clock_in    (clk),
+    .enable      (est_in_valid),
+    .test_enable (test_enable),
+    .clock_out   (receive_clock)
+  );
+
+  always_ff @(posedge receive_clock) begin
     if (est_in_valid) begin
       received_block <= est_in_block;
       received_data <= est_in_data;
@@ -92,19 +103,28 @@ module estimate_interpolator (
 
   // INVERSE
   matrix_inverse u_inverse (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .start   (received_valid && received_block == ended_block && !estimate_late),
-    .fused   (received_matrix),
-    .done    (inverse_done),
-    .usable  (inverse_usable),
-    .inverse (inverse_matrix)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .start       (received_valid && received_block == ended_block && !estimate_late),
+    .fused       (received_matrix),
+    .test_enable (test_enable),
+    .done        (inverse_done),
+    .usable      (inverse_usable),
+    .inverse     (inverse_matrix)
   );
 
   // PENDING ESTIMATE
   assign pending_load = inverse_done & inverse_usable;
 
-  always_ff @(posedge clk) begin
+  // The pending and current estimates and the steps load once a block.
+  clock_gate u_gate_segment (
+    .clock_in    (clk),
+    .enable      (pending_load | segment_start | !rst_n),
+    .test_enable (test_enable),
+    .clock_out   (segment_clock)
+  );
+
+  always_ff @(posedge segment_clock) begin
     if (pending_load) begin
       pending_matrix <= inverse_matrix;
       pending_phase <= received_data[15:0];
@@ -163,30 +183,41 @@ module estimate_interpolator (
     next_phase = pending_fresh ? pending_phase : current_phase;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge segment_clock) begin
     if (!rst_n) begin
       for (int component = 0; component < 8; component++) begin
         current_matrix[component] <= '0;
       end
       current_phase <= '0;
+    end else if (segment_start) begin
+      current_matrix <= next_matrix;
+      current_phase <= next_phase;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       status_hold <= 1'b0;
     end else begin
-      if (segment_start) begin
-        current_matrix <= next_matrix;
-        current_phase <= next_phase;
-      end
       status_hold <= segment_start & !pending_fresh;
     end
   end
 
   // INTERPOLATION
-  always_ff @(posedge clk) begin
+  always_ff @(posedge segment_clock) begin
     if (segment_start) begin
       for (int component = 0; component < 8; component++) begin
         matrix_step[component] <= (WIDTH+1)'(next_matrix[component]) - (WIDTH+1)'(current_matrix[component]);
-        matrix_sum[component] <= (WIDTH+6)'(current_matrix[component]) <<< 6;
       end
       phase_step <= next_phase - current_phase;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (segment_start) begin
+      for (int component = 0; component < 8; component++) begin
+        matrix_sum[component] <= (WIDTH+6)'(current_matrix[component]) <<< 6;
+      end
       phase_sum <= {current_phase, 6'd0};
     end else if (next_open) begin
       // The sums hold still across a gap, so the segment goes on at the

@@ -4,6 +4,7 @@ module matrix_inverse (
   input  logic                                      rst_n,
   input  logic                                      start,
   input  logic [7:0][13:0]                          fused,     // XX, XY, YX, YY, real before imaginary
+  input  logic                                      test_enable,
   output logic                                      done,
   output logic                                      usable,
   output logic [7:0][cpr_pkg::COEFF_WIDTH-1:0]      inverse
@@ -32,6 +33,7 @@ module matrix_inverse (
   logic        [10:0]      seed;
   logic        [3:0][WIDTH-1:0] rounded_row_x;
   logic        [3:0][WIDTH-1:0] rounded_now;
+  logic                    inverse_clock;
 
   // PROGRESS
   always_ff @(posedge clk) begin
@@ -41,6 +43,14 @@ module matrix_inverse (
       progress <= {progress[4:0], start};
     end
   end
+
+  // The data path loads only from the start to the last row.
+  clock_gate u_gate (
+    .clock_in    (clk),
+    .enable      (start | (progress[4:0] != 5'd0)),
+    .test_enable (test_enable),
+    .clock_out   (inverse_clock)
+  );
 
   assign row_x_step = progress[3];
   assign row_y_step = progress[4];
@@ -92,7 +102,7 @@ module matrix_inverse (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge inverse_clock) begin
     if (start || row_x_step || row_y_step) begin
       for (int unit = 0; unit < 4; unit++) begin
         product[unit] <= 28'(multiplicand[unit]) * 28'(right_operand[unit])
@@ -103,7 +113,7 @@ module matrix_inverse (
   end
 
   // DETERMINANT
-  always_ff @(posedge clk) begin
+  always_ff @(posedge inverse_clock) begin
     if (progress[0]) begin
       determinant <= 29'(product[0]) - 29'(product[1]) - 29'(product[2]) + 29'(product[3]);
     end
@@ -122,7 +132,7 @@ module matrix_inverse (
   assign determinant_length = bit_length(determinant[27:0]);
   assign mantissa_shift = (determinant_length > 5'd10) ? determinant_length - 5'd10 : 5'd0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge inverse_clock) begin
     if (progress[1]) begin
       determinant_usable <= (determinant >= 29'sd1024);
       mantissa <= 10'(determinant[27:0] >> mantissa_shift);
@@ -131,7 +141,7 @@ module matrix_inverse (
   end
 
   // SEED
-  always_ff @(posedge clk) begin
+  always_ff @(posedge inverse_clock) begin
     if (progress[2]) begin
       seed <= cpr_tables_pkg::reciprocal_seed(mantissa);
     end
@@ -154,7 +164,7 @@ module matrix_inverse (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge inverse_clock) begin
     if (progress[4]) begin
       rounded_row_x <= rounded_now;
     end

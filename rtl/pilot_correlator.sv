@@ -10,6 +10,7 @@ module pilot_correlator (
   input  logic         lane_enable,
   input  logic [2:0]   window_log2,
   input  logic         window_clear,      // apply that changes W or disables the lane
+  input  logic         test_enable,
   output logic [7:0]   ended_block,
   output logic         block_ended,
   output logic         est_out_valid,
@@ -108,6 +109,11 @@ module pilot_correlator (
   logic signed [13:0] mean_real [4];
   logic signed [13:0] mean_imag [4];
 
+  logic               pilot_clock;
+  logic               sequence_clock;
+  logic               window_clock;
+  logic               window_load;
+
   logic               history_read;
   logic        [5:0]  history_read_address;
   logic        [63:0] history_read_data;
@@ -161,7 +167,14 @@ module pilot_correlator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_pilots (
+    .clock_in    (clk),
+    .enable      (pilot_slot | !rst_n),
+    .test_enable (test_enable),
+    .clock_out   (pilot_clock)
+  );
+
+  always_ff @(posedge pilot_clock) begin
     if (pilot_slot) begin
       for (int row = 0; row < 2; row++) begin
         correlation_real[2*row] <= (first_pilot ? 12'sd0 : correlation_real[2*row])
@@ -188,6 +201,14 @@ module pilot_correlator (
       run_step <= run_step + 4'd1;
     end
   end
+
+  // Registers of the block sequence load only while it runs.
+  clock_gate u_gate_sequence (
+    .clock_in    (clk),
+    .enable      ((run_step != 4'd0) | !rst_n),
+    .test_enable (test_enable),
+    .clock_out   (sequence_clock)
+  );
 
   // Step decodes for the multiplier operands are registered because they
   // fan out to every operand bit.
@@ -217,7 +238,7 @@ module pilot_correlator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clock) begin
     if (run_step == 4'd7) begin
       run_window <= window_log2;
     end
@@ -252,7 +273,7 @@ module pilot_correlator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clock) begin
     if (determinant_step || reference_x_step || reference_y_step || row_x_step || row_y_step) begin
       for (int index = 0; index < 8; index++) begin
         product[index] <= left_operand[index] * right_operand[index];
@@ -266,7 +287,7 @@ module pilot_correlator (
   assign determinant_imag_next = 25'(product[2]) + 25'(product[3])
                                - 25'(product[6]) - 25'(product[7]);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clock) begin
     if (run_step == 4'd2) begin
       determinant_real <= determinant_real_next;
       determinant_imag <= determinant_imag_next;
@@ -290,7 +311,7 @@ module pilot_correlator (
   assign cross_real_next = 27'(product[0]) + 27'(product[1]) + 27'(product[4]) + 27'(product[5]);
   assign cross_imag_next = 27'(product[2]) - 27'(product[3]) + 27'(product[6]) - 27'(product[7]);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clock) begin
     if (run_step == 4'd3) begin
       cross_real <= cross_real_next;
       cross_imag <= cross_imag_next;
@@ -337,7 +358,7 @@ module pilot_correlator (
 
   // CORDIC
   angle_cordic u_cordic (
-    .clk        (clk),
+    .clk        (sequence_clock),
     .rst_n      (rst_n),
     .load       (run_step == 4'd3),
     .load_x     (start_x),
@@ -352,7 +373,7 @@ module pilot_correlator (
   assign branch_difference = half_angle - branch_reference;
   assign far_branch = (branch_difference < -16'sd16384) || (branch_difference > 16'sd16383);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clock) begin
     if (run_step == 4'd11) begin
       block_angle <= far_branch ? half_angle + 16'h8000 : half_angle;
     end
@@ -365,7 +386,7 @@ module pilot_correlator (
     .sine_value   (table_sine)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clock) begin
     if (run_step == 4'd12) begin
       rotation_cosine <= table_cosine;
       rotation_sine <= table_sine;
@@ -398,6 +419,7 @@ module pilot_correlator (
 
   sram_64x64 u_history (
     .clk           (clk),
+    .test_enable   (test_enable),
     .write_enable  (history_write),
     .write_address (history_write_address),
     .write_data    (history_write_data),
@@ -429,7 +451,19 @@ module pilot_correlator (
     history_imag[1] = window_full ? history_read_data[63:48] : 16'sd0;
   end
 
-  always_ff @(posedge clk) begin
+  // The window registers load in steps 12, 14 and 15 of a judged block, on a
+  // clear and in reset.
+  assign window_load = !rst_n | clear_execute
+                     | (run_good & (run_step == 4'd12 || run_step == 4'd14 || run_step == 4'd15));
+
+  clock_gate u_gate_window (
+    .clock_in    (clk),
+    .enable      (window_load),
+    .test_enable (test_enable),
+    .clock_out   (window_clock)
+  );
+
+  always_ff @(posedge window_clock) begin
     if (!rst_n || clear_execute) begin
       for (int component = 0; component < 4; component++) begin
         window_real[component] <= '0;
@@ -466,16 +500,20 @@ module pilot_correlator (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       est_out_valid <= 1'b0;
-      est_out_block <= '0;
     end else begin
       est_out_valid <= run_good & window_full & (run_step == 4'd12);
-      if (run_good && window_full && run_step == 4'd12) begin
-        est_out_block <= ended_block;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge window_clock) begin
+    if (!rst_n) begin
+      est_out_block <= '0;
+    end else if (run_good && window_full && run_step == 4'd12) begin
+      est_out_block <= ended_block;
+    end
+  end
+
+  always_ff @(posedge window_clock) begin
     if (run_good && window_full && run_step == 4'd12) begin
       est_out_data <= {mean_imag[3], mean_real[3], mean_imag[2], mean_real[2],
                        mean_imag[1], mean_real[1], mean_imag[0], mean_real[0],

@@ -30,8 +30,8 @@ module tracker (
   output logic         status_hold,
   output logic         status_slip,
 
+  input  logic         scan_en,             // also opens every clock gate
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic         scan_en,
   input  logic [3:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]   scan_out
@@ -108,6 +108,7 @@ module tracker (
     .lane_enable    (lane_enable),
     .window_log2    (window_log2),
     .window_clear   (window_clear),
+    .test_enable    (scan_en),
     .ended_block    (ended_block),
     .block_ended    (block_ended),
     .est_out_valid  (est_out_valid),
@@ -143,6 +144,7 @@ module tracker (
     .upcoming_block_start (upcoming_block_start),
     .upcoming_valid       (upcoming_valid),
     .delayed_valid        (delayed_valid),
+    .test_enable          (scan_en),
     .coefficients         (coefficients),
     .pilot_phase          (pilot_phase),
     .pilot_number         (pilot_number),

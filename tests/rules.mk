@@ -3,9 +3,9 @@ TEST_BUILD := build/tests
 .PHONY: latency latency-bad xcheck xcheck-bad vt-share vt-share-bad top-scan-shift top-scan-shift-bad
 
 # SIMULATION
-# Kit cells of the clock muxes come from the platform's models, read in place.
+# Kit cells of the clock muxes and clock gates come from the platform's models, read in place.
 KIT_CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_,\
-                     AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v)
+                     AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v SEQ_RVT_TT_220101.v)
 TOP_SIM_RTL     := $(shell python3 -c 'import json; print(*(f for f in json.load(open("designs/cpr_top.json"))["files"] if f != "rtl/cpr_pll.sv"))')
 TOP_SIM_MODELS  := models/pll_model_pkg.sv models/cpr_pll_model.sv \
                    models/fakeregfile_128x64.v models/fakeregfile_64x64.v

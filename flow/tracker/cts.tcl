@@ -6,16 +6,31 @@ set dbu [$block getDbUnitsPerMicron]
 
 # SRAM CLOCK PINS
 # The tree builder gives macros a tree of their own, clocked well ahead of the flops, which costs
-# hold buffers at every SRAM input. The SRAM clock pins leave the clock net for the build and get
-# a buffer of their own in the register tree afterwards.
-set sram_clock_pins {}
+# hold buffers at every SRAM input. The SRAM clock entries leave the clock net for the build and get
+# a buffer of their own in the register tree afterwards. An SRAM port behind a clock gate enters at
+# the gate's clock pin, and the gate stays on the port.
+proc clock_entry {iterm} {
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] findITerm CLK]
+  }
+  return $iterm
+}
+
+set sram_clock_entries {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
+  set entries {}
   foreach pin {rclk wclk} {
-    set iterm [$inst findITerm $pin]
-    $iterm disconnect
-    lappend sram_clock_pins $iterm
+    set entry [clock_entry [$inst findITerm $pin]]
+    if {[lsearch -exact $entries $entry] < 0} {
+      lappend entries $entry
+    }
   }
+  foreach entry $entries {
+    $entry disconnect
+  }
+  lappend sram_clock_entries $inst $entries
 }
 
 # TREE
@@ -29,10 +44,28 @@ set_propagated_clock [all_clocks]
 # buffer of the nearest flop. The SRAM is then clocked with the flops, and the long wire to its
 # pins stays off the flops' leaf, whose slew it would spoil.
 set buffer_master [[ord::get_db] findMaster $clock_buffer]
+# The nets from a flop's clock pin up to the root, or an empty list for a flop behind a clock gate,
+# whose enable an SRAM must never share.
+proc clock_nets_above {flop} {
+  set nets {}
+  set net [[$flop findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    lappend nets $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set master [[$driver getInst] getMaster]
+    if {[string match ICG* [$master getName]]} { return {} }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $nets
+}
+
+# A gate on an SRAM port drives the port's large clock pin, so it takes a stronger size, and it is
+# fed one level higher in the tree to make up for its own delay.
+set gate_master [[ord::get_db] findMaster $sram_gate_cell]
 set index 0
-foreach {rclk wclk} $sram_clock_pins {
-  set sram [$rclk getInst]
-  set pin_box [$rclk getBBox]
+foreach {sram entries} $sram_clock_entries {
+  set pin_box [[$sram findITerm rclk] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
@@ -42,24 +75,31 @@ foreach {rclk wclk} $sram_clock_pins {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $inst
-      set best $distance
-    }
+    if {$nearest ne "" && $distance >= $best} continue
+    set nets [clock_nets_above $inst]
+    if {[llength $nets] < 3} continue
+    set nearest $inst
+    set nearest_nets $nets
+    set best $distance
   }
-  set leaf_driver [[[$nearest findITerm CLK] getNet] getFirstOutput]
-  set feed_net [[[$leaf_driver getInst] findITerm A] getNet]
+
+  set gated [string match ICG* [[[[lindex $entries 0] getInst] getMaster] getName]]
+  set feed_net [lindex $nearest_nets [expr {$gated ? 2 : 1}]]
 
   set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_$index"]
   set net [odb::dbNet_create $block "clknet_sram_$index"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed_net
   [$buffer findITerm Y] connect $net
-  $rclk connect $net
-  $wclk connect $net
+  foreach entry $entries {
+    $entry connect $net
+    if {$gated} {
+      [$entry getInst] swapMaster $gate_master
+    }
+  }
   $buffer setLocation [expr {$pin_x + round(2 * $macro_halo * $dbu)}] [expr {$pin_y}]
   $buffer setPlacementStatus PLACED
-  puts "[$sram getName] is clocked by clkbuf_sram_$index beside the leaf of [$nearest getName]"
+  puts "[$sram getName] is clocked by clkbuf_sram_$index from [$feed_net getName], above the leaf of [$nearest getName]"
   incr index
 }
 global_connect
