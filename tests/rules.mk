@@ -162,3 +162,33 @@ mutant-proof-bad:
 	@grep -q 'DONE (UNKNOWN, rc=4)' $(MUTANT_DIR)/bad.log
 
 .PHONY: mutant-proof mutant-proof-bad
+
+# BENCH CLOCK ORDER
+# clk_to_eq and clk_to_dm both carry the core clock, so the testbench's equalizer and demapper blocks
+# wake in the same time step, in an order that the language leaves open. The workload's decision check
+# assumes the demapper block goes first, as in Verilator. The four-state simulator runs the equalizer
+# block first, and the check then compares each output with the symbol sent one cycle later. The bound
+# module makes one clock rise a zero delay after the other, which fixes the order.
+CLOCK_ORDER_DIR     := $(TEST_BUILD)/clock_order
+CLOCK_ORDER_BENCH   := $(shell python3 -c 'import json; print(*(f for f in json.load(open("designs/cpr_top.json"))["bench"]["files"] if f.startswith("tb/")))')
+CLOCK_ORDER_SOURCES := $(TOP_SIM_RTL) $(TOP_SIM_MODELS) $(CLOCK_ORDER_BENCH) tests/xstate/bench_clock_order.sv
+CLOCK_ORDER_LINES   := '^(NOTE clk_to|NOTE workload lane|BENCH)'
+
+# $(1) clock that rises second
+clock_order_files = mkdir -p $(CLOCK_ORDER_DIR)/$(1) && printf '%s\n' $(CLOCK_ORDER_SOURCES) > $(CLOCK_ORDER_DIR)/$(1)/files.f
+clock_order_run   = $(call sim_check,$(CLOCK_ORDER_DIR)/$(1),cpr_tb,+test=workload +late_clock=$(1),$(KIT_CELL_MODELS))
+
+clock-order:
+	@$(call clock_order_files,eq)
+	@$(call clock_order_run,eq) || { tail -20 $(CLOCK_ORDER_DIR)/eq/sim.log; exit 1; }
+	@grep -E $(CLOCK_ORDER_LINES) $(CLOCK_ORDER_DIR)/eq/sim.log
+	@grep -q 'BENCH PASS' $(CLOCK_ORDER_DIR)/eq/sim.log
+
+# With the equalizer block first, all eight lanes must fail on wrong decisions.
+clock-order-bad:
+	@$(call clock_order_files,dm)
+	! $(call clock_order_run,dm)
+	@grep -E $(CLOCK_ORDER_LINES) $(CLOCK_ORDER_DIR)/dm/sim.log
+	@test $$(grep -c 'FAILED.*wrong decisions in steady traffic' $(CLOCK_ORDER_DIR)/dm/sim.log) -eq 8
+
+.PHONY: clock-order clock-order-bad
