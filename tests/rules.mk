@@ -259,3 +259,21 @@ release-match-bad:
 	$(call release_match_bad_level,$(RELEASE_MATCH_BAD)/tracker,tracker_match_tb,$(TRACKER_MATCH_CYCLES))
 
 .PHONY: release-match release-match-bad
+
+# POWER RATES
+# The testbench's workload run, with monitors bound to every clock gate and SRAM model, counts the
+# enables and clock edges over its steady-traffic window. The run's own verdict is reported and
+# does not decide, but a run that ends early, or finds no gate, fails.
+POWER_DIR     := $(TEST_BUILD)/power_rates
+POWER_BENCH   := $(shell python3 -c 'import json; print(*json.load(open("designs/cpr_top.json"))["bench"]["files"])')
+POWER_SOURCES := $(TOP_SIM_RTL) $(POWER_BENCH) $(filter-out $(POWER_BENCH),$(TOP_SIM_MODELS)) \
+                 tests/power/power_rates_probe.sv
+
+power-rates:
+	@mkdir -p $(POWER_DIR)
+	@printf '%s\n' $(POWER_SOURCES) > $(POWER_DIR)/files.f
+	@$(call sim_check,$(POWER_DIR),cpr_tb,+test=workload,$(GATE_CELL_MODELS)); \
+	  echo "SIMULATOR EXIT $$?" >> $(POWER_DIR)/sim.log
+	@$(PYTHON_EXE) tests/power/rates_table.py $(POWER_DIR)/sim.log $(POWER_DIR)/rates.txt
+
+.PHONY: power-rates

@@ -1,0 +1,72 @@
+#!/usr/bin/env python3
+import re
+import sys
+
+
+def duty(count, cycles):
+    return f"{count / cycles:.4f}" if cycles else "-"
+
+
+def table(heading, rows):
+    widths = [max(len(str(row[column])) for row in [heading] + rows) for column in range(len(heading))]
+    lines = []
+    for row in [heading, ["-" * width for width in widths]] + rows:
+        cells = [str(cell).ljust(width) if column == 0 else str(cell).rjust(width)
+                 for column, (cell, width) in enumerate(zip(row, widths))]
+        lines.append("  ".join(cells).rstrip())
+    return lines
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit("usage: rates_table.py SIM_LOG RATES_TXT")
+    log = open(sys.argv[1]).read()
+
+    # RUN STATE
+    window = re.search(r"^RATE window cycles (\d+)$", log, re.MULTILINE)
+    exit_code = re.search(r"^SIMULATOR EXIT (\d+)$", log, re.MULTILINE)
+    verdict = re.search(r"^BENCH (PASS|FAIL)$", log, re.MULTILINE)
+    if not window or not exit_code or not verdict:
+        sys.exit("power rates FAILED: the workload run did not reach its end (see sim.log)")
+    if int(exit_code.group(1)) not in (0, 1):
+        sys.exit(f"power rates FAILED: the simulator exited with {exit_code.group(1)}")
+    window_cycles = int(window.group(1))
+    if window_cycles == 0:
+        sys.exit("power rates FAILED: the steady-traffic window held no core cycle")
+
+    # GATES AND SRAMS
+    gates = []
+    for match in re.finditer(r"^RATE gate (\S+) cycles (\d+) enable (\d+) test_enable (\d+) output_edges (\d+)$",
+                             log, re.MULTILINE):
+        name, cycles, enable, test, edges = match.group(1), *map(int, match.groups()[1:])
+        gates.append([name, cycles, enable, duty(enable, cycles), test, edges, duty(edges, cycles)])
+    srams = []
+    for match in re.finditer(r"^RATE sram (\S+) cycles (\d+) read (\d+) write (\d+) "
+                             r"read_clock_edges (\d+) write_clock_edges (\d+)$", log, re.MULTILINE):
+        name, cycles, reads, writes, read_edges, write_edges = match.group(1), *map(int, match.groups()[1:])
+        srams.append([name, cycles, reads, duty(reads, cycles), writes, duty(writes, cycles),
+                      read_edges, write_edges])
+    if not srams:
+        sys.exit("power rates FAILED: no SRAM model reported")
+
+    # TABLE
+    lines = [f"Workload window: {window_cycles} core cycles, bench {verdict.group(1)}", ""]
+    if gates:
+        lines += table(["clock gate", "cycles", "enable", "duty", "test_enable", "output edges", "output duty"],
+                       sorted(gates))
+    else:
+        lines.append("no clock gate found")
+    lines.append("")
+    lines += table(["SRAM", "cycles", "reads", "read duty", "writes", "write duty", "rclk edges", "wclk edges"],
+                   sorted(srams))
+    text = "\n".join(lines) + "\n"
+    open(sys.argv[2], "w").write(text)
+    print(text, end="")
+
+    if not gates:
+        sys.exit("power rates FAILED: no clock gate found")
+    print(f"power rates: {len(gates)} clock gates and {len(srams)} SRAMs")
+
+
+if __name__ == "__main__":
+    main()
