@@ -23,6 +23,7 @@ TOP_ENV = CPR_TOP_RESULTS=$(TOP_BUILD) CPR_TOP_NETLIST=$(TOP_BUILD)/synth/cpr_to
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-finish top-views top-picture \
         top-final-picture top-early top-signoff top-spef top-flat-timing top-clock-targets top-flat-timing-without-spef \
+        top-flat-timing-gate-stopped \
         top-clock-targets-tight top-check-keepout top-check-keepout-bad
 
 # SYNTHESIS
@@ -209,6 +210,11 @@ top-clock-targets: top-spef
 # that the tree cannot meet.
 top-flat-timing-without-spef: top-spef
 	! ( $(call flat_check,FLAT_TOP_SPEF= FLAT_MODE=func FLAT_SDC=$(TOP_FUNC_SDC),scripts/flat_timing.tcl,flat_without_spef) )
+
+# A clock gate held shut by case analysis must fail the check, which then finds flops without a clock.
+top-flat-timing-gate-stopped: top-spef
+	! ( $(call flat_check,FLAT_MODE=func FLAT_SDC="$(TOP_FUNC_SDC) tests/cases/gate_stopped/stop_gate.sdc",scripts/flat_timing.tcl,flat_gate_stopped) )
+	grep -q 'FAIL: no clock edge passes the clock gate u_tracker_0/u_correlator.u_gate_pilots.u_cell' $(TOP_LOGS)/flat_gate_stopped.log
 
 top-clock-targets-tight: top-spef
 	! ( $(call flat_check,FLAT_SDC=$(TOP_FUNC_SDC) FLAT_CORNERS=slow CLOCK_INSERTION_LIMIT_PS=300,scripts/clock_targets.tcl,clock_targets_tight) )
