@@ -3,6 +3,7 @@ module ahb_registers (
   input  logic             clock,
   input  logic             hresetn,
   input  logic             regs_reset_n,
+  input  logic             scan_en,
 
   // AHB-LITE
   input  logic             hsel,
@@ -192,8 +193,22 @@ module ahb_registers (
   assign lock_lost_clear = commit & (phase_word == WORD_STATUS) & hwdata[8];
   assign setting_write = commit & (phase_word == WORD_PLL_SETTING);
 
+  // CLOCK GATE
+  // Every register below loads on a committed write or the reset.
+  logic gate_enable;
+  logic gated_clock;
+
+  assign gate_enable = commit | ~regs_reset_n;
+
+  clock_gate u_gate (
+    .clock_in   (clock),
+    .enable     (gate_enable),
+    .test_enable(scan_en),
+    .clock_out  (gated_clock)
+  );
+
   // REGISTER WRITES
-  always_ff @(posedge clock) begin
+  always_ff @(posedge gated_clock) begin
     if (!regs_reset_n) begin
       offset <= '0;
       lane_enable <= 8'hFF;
@@ -227,7 +242,7 @@ module ahb_registers (
   // These are read in the core clock domain while the apply request is
   // high, and change only on an accepted apply, which needs the handshake
   // to be idle.
-  always_ff @(posedge clock) begin
+  always_ff @(posedge gated_clock) begin
     if (!regs_reset_n) begin
       holding_offset <= '0;
       holding_enable <= 8'hFF;

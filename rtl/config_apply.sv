@@ -1,6 +1,7 @@
 // Apply handshake between the bus and core clocks, with the core shadows.
 module config_apply (
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // BUS CLOCK SIDE
   input  logic             bus_clock,
@@ -147,6 +148,26 @@ module config_apply (
     end
   end
 
+  // CLOCK GATE
+  // The shadows load on a take or a reset, and the partition settings in
+  // the cycle after, which shadow_loaded marks.
+  logic shadow_loaded;
+  logic gate_enable;
+  logic gated_clock;
+
+  always_ff @(posedge core_clock) begin
+    shadow_loaded <= take | ~core_reset_n;
+  end
+
+  assign gate_enable = take | ~core_reset_n | shadow_loaded;
+
+  clock_gate u_gate (
+    .clock_in   (core_clock),
+    .enable     (gate_enable),
+    .test_enable(scan_en),
+    .clock_out  (gated_clock)
+  );
+
   // SHADOWS
   // Holding registers cross from the bus clock here. They are stable while
   // request_synced is high.
@@ -154,7 +175,7 @@ module config_apply (
   logic [3:0] shadow_ki_shift;
   logic [2:0] shadow_window;
 
-  always_ff @(posedge core_clock) begin
+  always_ff @(posedge gated_clock) begin
     if (!core_reset_n) begin
       shadow_offset <= '0;
       shadow_enable <= 8'hFF;
@@ -188,11 +209,15 @@ module config_apply (
     end
   end
 
-  always_ff @(posedge core_clock) begin
-    cfg_enable <= shadow_enable;
-    cfg_window <= {8{shadow_window}};
-    cfg_kp_shift <= {8{shadow_kp_shift}};
-    cfg_ki_shift <= {8{shadow_ki_shift}};
+  // A shadow changes only at an edge that sets shadow_loaded, so these
+  // copies still trail the shadows by exactly one cycle.
+  always_ff @(posedge gated_clock) begin
+    if (shadow_loaded) begin
+      cfg_enable <= shadow_enable;
+      cfg_window <= {8{shadow_window}};
+      cfg_kp_shift <= {8{shadow_kp_shift}};
+      cfg_ki_shift <= {8{shadow_ki_shift}};
+    end
   end
 
   // CORE READY

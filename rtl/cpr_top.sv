@@ -137,6 +137,7 @@ module cpr_top (
     .clock                (bus_clock),
     .hresetn              (hresetn),
     .regs_reset_n         (regs_reset_n),
+    .scan_en              (scan_en),
     .hsel                 (ahb_hsel),
     .haddr                (ahb_haddr),
     .htrans               (ahb_htrans),
@@ -184,6 +185,7 @@ module cpr_top (
 
   config_apply u_config (
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .bus_clock            (bus_clock),
     .regs_reset_n         (regs_reset_n),
     .lock_synced          (lock_synced),
@@ -271,6 +273,7 @@ module cpr_top (
   fusion_engine u_fusion (
     .clock          (clk_core),
     .reset_n        (core_reset_n),
+    .scan_en        (scan_en),
     .start          (fusion_start),
     .block          (fusion_block),
     .first          (fusion_first),

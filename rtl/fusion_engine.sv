@@ -2,6 +2,7 @@
 module fusion_engine (
   input  logic             clock,
   input  logic             reset_n,
+  input  logic             scan_en,
   input  logic             start,
   input  logic [7:0]       block,
   input  logic             first,
@@ -76,6 +77,7 @@ module fusion_engine (
   ) u_west (
     .clock          (clock),
     .reset_n        (reset_n),
+    .scan_en        (scan_en),
     .start          (start),
     .block          (block),
     .first          (first),
@@ -101,6 +103,7 @@ module fusion_engine (
   ) u_east (
     .clock          (clock),
     .reset_n        (reset_n),
+    .scan_en        (scan_en),
     .start          (start),
     .block          (block),
     .first          (first),

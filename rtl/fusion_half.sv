@@ -4,6 +4,7 @@ module fusion_half #(
 ) (
   input  logic             clock,
   input  logic             reset_n,
+  input  logic             scan_en,
 
   // SCHEDULE AND SETTINGS
   input  logic             start,
@@ -46,11 +47,6 @@ module fusion_half #(
     end
   end
 
-  always_ff @(posedge clock) begin
-    sample_block <= est_out_block;
-    sample_data <= est_out_data;
-  end
-
   // STEP STROBES
   logic at_8;
   logic at_9;
@@ -86,6 +82,34 @@ module fusion_half #(
     end
   end
 
+  // CLOCK GATE
+  // The enable is the OR of the load conditions below and the reset. No
+  // register behind the gate loads on at_15.
+  logic gate_enable;
+  logic gated_clock;
+
+  assign gate_enable = ~reset_n | (|est_out_valid) | start | at_8 | at_9 | at_10 | at_11
+                     | at_12 | at_13 | at_14 | at_16;
+
+  clock_gate u_gate (
+    .clock_in   (clock),
+    .enable     (gate_enable),
+    .test_enable(scan_en),
+    .clock_out  (gated_clock)
+  );
+
+  // Only a lane whose sample_valid is set at the start is fused, and its
+  // sample came with that valid. The sample of any other lane reaches only
+  // est_in data that leaves without est_in_valid.
+  always_ff @(posedge gated_clock) begin
+    for (int j = 0; j < 4; j++) begin
+      if (est_out_valid[j]) begin
+        sample_block[j] <= est_out_block[j];
+        sample_data[j] <= est_out_data[j];
+      end
+    end
+  end
+
   // OFFSET AND CAPTURE (CYCLE 8)
   logic [3:0]         present_now;
   logic [3:0][15:0]   angle;
@@ -100,7 +124,7 @@ module fusion_half #(
     assign present_now[j] = lane_enable[j] & sample_valid[j] & (sample_block[j] == block);
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge gated_clock) begin
     if (start) begin
       for (int j = 0; j < 4; j++) begin
         angle[j] <= sample_data[j][15:0] - lane_offset[j];
@@ -122,7 +146,9 @@ module fusion_half #(
   logic [3:0] delivered;
   logic [7:0] previous_block;
 
-  always_ff @(posedge clock) begin
+  // The flags can be high only in the cycle after a start, whose at_8
+  // clears them.
+  always_ff @(posedge gated_clock) begin
     if (!reset_n) begin
       delivered <= '0;
       previous_block <= '0;
@@ -135,23 +161,25 @@ module fusion_half #(
       end else begin
         estimate_missed <= '0;
       end
-    end else begin
+    end else if (at_8) begin
       estimate_missed <= '0;
     end
   end
 
   // FAR SIDE REGISTERS (CYCLE 9)
-  // Stages from here on load in every cycle where their inputs are held
-  // from one fusion to the next, and only the stages that feed back on the
-  // common phase are captured.
+  // The far side, the sum and the common phase product load only on the
+  // strobe of their step, one cycle after their inputs. Only the later
+  // steps of the same fusion read them.
   logic [3:0][15:0] far_angle;
   logic [3:0]       far_present;
   logic [111:0]     far_matrix;
 
-  always_ff @(posedge clock) begin
-    far_angle <= receive_angle;
-    far_present <= receive_present;
-    far_matrix <= receive_matrix;
+  always_ff @(posedge gated_clock) begin
+    if (at_8) begin
+      far_angle <= receive_angle;
+      far_present <= receive_present;
+      far_matrix <= receive_matrix;
+    end
   end
 
   // LANES IN GLOBAL ORDER
@@ -219,7 +247,7 @@ module fusion_half #(
   // of its own phase never turns its matrix. Any other lane takes the other
   // branch when its difference lies outside a quarter turn. The other branch
   // adds half a turn to the step and negates the matrix.
-  always_ff @(posedge clock) begin
+  always_ff @(posedge gated_clock) begin
     if (!reset_n) begin
       consecutive <= 1'b0;
     end else if (start) begin
@@ -232,7 +260,7 @@ module fusion_half #(
     assign chosen_flip[i] = keep[i] ? kept_flip[i] : difference[i][15] ^ difference[i][14];
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge gated_clock) begin
     if (!reset_n) begin
       kept_present <= '0;
     end else if (at_9) begin
@@ -240,7 +268,7 @@ module fusion_half #(
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge gated_clock) begin
     if (at_9) begin
       kept_flip <= chosen_flip;
     end
@@ -255,7 +283,7 @@ module fusion_half #(
     assign lane_step[i] = difference[i] ^ {chosen_flip[i], 15'd0};
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge gated_clock) begin
     if (at_9) begin
       flip <= chosen_flip;
       lane_step_10 <= lane_step;
@@ -290,7 +318,7 @@ module fusion_half #(
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge gated_clock) begin
     if (at_10) begin
       pivot_angle_11 <= pivot_angle;
       pivot_flip_11 <= pivot_flip;
@@ -329,7 +357,7 @@ module fusion_half #(
                           ^ {inner_delta[i][16], 16'd0};
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge gated_clock) begin
     if (at_11) begin
       for (int i = 0; i < 8; i++) begin
         delta[i] <= !counted[i] ? 17'd0 : inner[i] ? inner_delta[i] : outer_delta[i];
@@ -354,10 +382,12 @@ module fusion_half #(
   assign count_next = 4'(counted_12[0]) + 4'(counted_12[1]) + 4'(counted_12[2]) + 4'(counted_12[3])
                     + 4'(counted_12[4]) + 4'(counted_12[5]) + 4'(counted_12[6]) + 4'(counted_12[7]);
 
-  always_ff @(posedge clock) begin
-    sum <= sum_next;
-    count <= count_next;
-    scale <= cpr_tables_pkg::lane_reciprocal(count_next);
+  always_ff @(posedge gated_clock) begin
+    if (at_12) begin
+      sum <= sum_next;
+      count <= count_next;
+      scale <= cpr_tables_pkg::lane_reciprocal(count_next);
+    end
   end
 
   // COMMON PHASE PRODUCT (CYCLE 14)
@@ -366,14 +396,16 @@ module fusion_half #(
 
   assign product = 32'(sum) * signed'({19'd0, scale});
 
-  always_ff @(posedge clock) begin
-    phase_step <= product[27:12];
+  always_ff @(posedge gated_clock) begin
+    if (at_13) begin
+      phase_step <= product[27:12];
+    end
   end
 
   // COMMON PHASE (CYCLE 15)
   // With no lane present the phase keeps its value. The first block of a
   // run leaves no reference behind unless it had a lane present.
-  always_ff @(posedge clock) begin
+  always_ff @(posedge gated_clock) begin
     if (!reset_n) begin
       psi <= '0;
       reference_valid <= 1'b0;
@@ -491,10 +523,14 @@ module fusion_half #(
     end
   end
 
-  always_ff @(posedge clock) begin
-    for (int j = 0; j < 4; j++) begin
-      est_in_block[j] <= block_8;
-      est_in_data[j] <= {fused_matrix[j], psi + offset[j]};
+  // The partition takes the index and data only with est_in_valid, which
+  // can be high only in the cycle after at_16.
+  always_ff @(posedge gated_clock) begin
+    if (at_16) begin
+      for (int j = 0; j < 4; j++) begin
+        est_in_block[j] <= block_8;
+        est_in_data[j] <= {fused_matrix[j], psi + offset[j]};
+      end
     end
   end
 
