@@ -62,11 +62,12 @@ foreach name {clk_to_eq clk_to_dm} {
 }
 
 # TREES OF THE TOP'S FLOPS
+# The builder finds both roots from the clocks and traces through the clock gates, so the flops behind a gate are
+# balanced with the free ones. Named nets would each get a tree of their own, unbalanced with the others.
 # Clock wires are priced at M5, where the platform's default is the resistance of M2.
 set clock_buffer BUFx12_ASAP7_75t_L
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -clk_nets [list [$core_net getName] [$bus_net getName]] \
-    -root_buf $clock_buffer -buf_list $clock_buffer -max_skew 30
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew 30
 set top_roots [lmap term [$core_net getITerms] {
     if {[$term isOutputSignal]} continue
     set term
@@ -187,9 +188,10 @@ proc top_latency {} {
 set pad_buffer BUFx4_ASAP7_75t_L
 
 # Puts a pad buffer ahead of the given input pins and returns the buffer's own input pin.
-proc pad_ahead {loads name} {
+proc pad_ahead {loads name {master ""}} {
     global pad_buffer root_x trunk_y own_cells
-    insert_buffer -buffer_cell $pad_buffer -load_pins [lmap term $loads { get_pins [$term getName] }] \
+    if {$master eq ""} { set master $pad_buffer }
+    insert_buffer -buffer_cell $master -load_pins [lmap term $loads { get_pins [$term getName] }] \
         -location [list $root_x [expr {$trunk_y - 4.0}]] -buffer_name $name -net_name clknet_$name
     set inst [[[[lindex $loads 0] getNet] getFirstOutput] getInst]
     lappend own_cells $inst
@@ -243,15 +245,23 @@ for {set pad 0} {$pad < 16} {incr pad} {
     set pad_step [expr {max(5.0, $gap - ([tree_delay clk_core $core_mux] - [tree_delay hclk $bus_mux]))}]
 }
 
-# Neighbour outputs must arrive within 150 to 200 ps at every edge, early and late, which spans about 22 ps. Routing
-# took the midpoint 5 to 8 ps below the placement estimate here, and a pad adds about 22 ps, so padding goes on until the
-# estimate reaches 170 ps.
-set neighbour_aim 182.0
+# Neighbour outputs must arrive within 150 to 200 ps at every edge, early and late, which spans about 25 ps, so the
+# midpoint must land near 175 ps. Routing took the midpoint 2 to 8 ps below the placement estimate. A pad buffer adds
+# about 23 ps, which can step over the window's middle, so a pad goes in only below 160 ps, and the buffer that drives
+# the wire up the channel is then made weaker, a few ps a size, until the estimate reaches 176 ps.
+set neighbour_aim 176.0
 for {set pad 0} {$pad < 8} {incr pad} {
     set neighbour [arrival [get_ports clk_to_eq] clk_to_eq]
     puts [format "neighbour outputs %.1f ps" $neighbour]
-    if {$neighbour_aim - $neighbour <= 12.0} break
+    if {$neighbour >= $neighbour_aim - 16.0} break
     pad_ahead [list [[$block findInst neighbour_root] findITerm A]] neighbour_pad_$pad
+}
+set neighbour_root [$block findInst neighbour_root]
+foreach size {BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L} {
+    if {[arrival [get_ports clk_to_eq] clk_to_eq] >= $neighbour_aim} break
+    $neighbour_root swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -placement
+    puts [format "neighbour root %s: %.1f ps" $size [arrival [get_ports clk_to_eq] clk_to_eq]]
 }
 
 # The hand-built cells and their nets stay as built through every repair.

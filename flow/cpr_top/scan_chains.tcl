@@ -12,7 +12,7 @@ set core_root [root_of_net [[[$block findInst u_pll] findITerm clk_out] getNet]]
 set bus_root [root_of_net [[$block findBTerm hclk] getNet]]
 
 # SCAN FLOPS BY CLOCK ROOT
-# In shift both root multiplexers pass scan_clk, but in function the two domains are asynchronous, and a chain that
+# A flop behind a clock gate belongs to the root above the gate. In shift both root multiplexers pass scan_clk, but in function the two domains are asynchronous, and a chain that
 # crossed between them would leave a crossing that the port budgets cannot bound. Chain 32 holds the hclk flops and
 # chains 33 to 35 the clk_core flops, to match the scan port budgets of the functional constraints.
 set enable_net [[$block findBTerm scan_en] getNet]
@@ -21,6 +21,9 @@ foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     [$inst findITerm SE] connect $enable_net
     set root [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+    while {[string match ICG* [[$root getMaster] getName]]} {
+        set root [[[[$root findITerm CLK] getNet] getFirstOutput] getInst]
+    }
     if {![dict exists $domains [$root getName]]} { error "[$inst getName] is clocked from [$root getName]" }
     lassign [$inst getLocation] x y
     dict lappend domains [$root getName] [list $inst $x $y]
