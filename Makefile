@@ -176,6 +176,30 @@ scan-shift-bad: $(SCAN_DIR)/tracker.v
 
 .PHONY: scan-shift scan-shift-bad
 
+# WORKLOAD POWER
+# The testbench's workload run on a stage's netlist gives the activity of partition 0, and the router's power
+# report reads it at the typical corner, to judge a layout idea between stages. The SRAM power that the sign-off
+# limits add is not in it. The bench's clock order is fixed as in make clock-order, so that the run passes.
+POWER_STAGE ?= route
+POWER_DIR_LAYOUT := $(BUILD)/power
+POWER_SIM_FILES   = $(filter-out rtl/tracker.sv,$(TOP_SIM_RTL)) $(TOP_SIM_MODELS) \
+                    $(filter tb/%,$(CLOCK_ORDER_BENCH)) tests/xstate/bench_clock_order.sv tests/power/workload_dump.sv
+
+$(POWER_DIR_LAYOUT)/$(POWER_STAGE).vcd: $(BUILD)/$(POWER_STAGE).odb
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_\(L\|SL\)\b/_ASAP7_75t_R/g' $(BUILD)/$(POWER_STAGE).v > $(@D)/$(POWER_STAGE)_tracker.v
+	printf '%s\n' $(POWER_SIM_FILES) $(@D)/$(POWER_STAGE)_tracker.v > $(@D)/files.f
+	$(call netlist_sim,cpr_tb,+test=workload +late_clock=eq +dump_file=$@ -f $(@D)/files.f $(addprefix -v ,$(CELL_MODELS))) \
+	  > $(@D)/$(POWER_STAGE)_sim.log 2>&1 || { tail -20 $(@D)/$(POWER_STAGE)_sim.log; exit 1; }
+	@grep -q 'BENCH PASS' $(@D)/$(POWER_STAGE)_sim.log
+
+power-report: $(POWER_DIR_LAYOUT)/$(POWER_STAGE).vcd
+	$(STAGE_ENV) VIEW_CORNER=typical POWER_STAGE=$(POWER_STAGE) POWER_VCD=$< \
+	  $(ROUTER_RUN) -log $(LOGS)/power_$(POWER_STAGE).log flow/tracker/power.tcl > /dev/null
+	@sed -n '/^Group/,/^Total/p' $(BUILD)/reports/power_$(POWER_STAGE).rpt
+
+.PHONY: power-report
+
 early: $(BUILD)/place.odb
 	signoff run signoff/tracker.toml --early $(BUILD)/place.def
 
