@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
 # TREE
 # The platform prices clock wires at 51 ohm/um, where M5 has 19.
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew $clock_skew_limit
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_tree_cells -max_slew $clock_slew_aim -max_skew $clock_skew_limit
 set_propagated_clock [all_clocks]
 
 # SRAM CLOCK BUFFERS

@@ -19,6 +19,8 @@ set place_density 0.62
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_skew_limit 30
+set clock_tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_slew_aim 50
 set sram_gate_cell ICGx4_ASAP7_75t_L
 set hold_margin 10                  ;# flat timing reads hold inside a block a few ps worse
 
