@@ -363,7 +363,7 @@ Scan
    * - ``scan_en``
      - in
      - 1
-     - Shift enable
+     - Shift enable; also opens every clock gate of both levels
    * - ``scan_in``, ``scan_out``
      - in, out
      - 36
@@ -490,7 +490,7 @@ function and ``scan_clk`` in shift, and its ``rst_n`` is synchronous.
      - in
      - 1
      - south
-     -
+     - shift enable, also opens every clock gate
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4
@@ -503,4 +503,9 @@ the symbol in its input register in the strobe cycle as block cycle 6 of
 block ``blk_index``. ``cfg_*`` are stable in every cycle in which
 ``cfg_apply`` is high. The formats of ``est_out_data`` and ``est_in_data``
 and the cycle in which each estimate is due are given in the plan, section
-Estimate buses.
+Estimate buses. ``est_out_block`` and ``est_out_data`` load on the edge
+that raises ``est_out_valid`` and hold otherwise (``est_out_block`` also
+clears in reset), and the partition reads ``est_in_block`` and
+``est_in_data`` only with ``est_in_valid``. From release
+2.0 the fusion engine drives ``est_in_block`` and ``est_in_data`` only in that
+cycle and holds them otherwise.
