@@ -8,6 +8,7 @@ module block_timer (
   output logic            block_start,
   output logic [7:0]      blk_strobe,
   output logic [7:0][7:0] blk_index,
+  output logic            fusion_sample,     // the cycle before fusion_start
   output logic            fusion_start,
   output logic [7:0]      fusion_block,
   output logic            fusion_first
@@ -110,6 +111,7 @@ module block_timer (
     end
   end
 
+  assign fusion_sample = end_delay[2];
   assign fusion_start = end_delay[3];
 
 endmodule

@@ -244,22 +244,24 @@ module cpr_top (
   // BLOCK TIMER
   logic [7:0]      blk_strobe;
   logic [7:0][7:0] blk_index;
+  logic            fusion_sample;
   logic            fusion_start;
   logic [7:0]      fusion_block;
   logic            fusion_first;
 
   block_timer u_timer (
-    .clock       (clk_core),
-    .reset_n     (core_reset_n),
-    .status_valid(status_valid),
-    .lane_enable (shadow_enable),
-    .running     (timer_running),
-    .block_start (block_start),
-    .blk_strobe  (blk_strobe),
-    .blk_index   (blk_index),
-    .fusion_start(fusion_start),
-    .fusion_block(fusion_block),
-    .fusion_first(fusion_first)
+    .clock        (clk_core),
+    .reset_n      (core_reset_n),
+    .status_valid (status_valid),
+    .lane_enable  (shadow_enable),
+    .running      (timer_running),
+    .block_start  (block_start),
+    .blk_strobe   (blk_strobe),
+    .blk_index    (blk_index),
+    .fusion_sample(fusion_sample),
+    .fusion_start (fusion_start),
+    .fusion_block (fusion_block),
+    .fusion_first (fusion_first)
   );
 
   // FUSION
@@ -274,6 +276,7 @@ module cpr_top (
     .clock          (clk_core),
     .reset_n        (core_reset_n),
     .scan_en        (scan_en),
+    .sample         (fusion_sample),
     .start          (fusion_start),
     .block          (fusion_block),
     .first          (fusion_first),

@@ -7,6 +7,7 @@ module fusion_half #(
   input  logic             scan_en,
 
   // SCHEDULE AND SETTINGS
+  input  logic             sample,            // the cycle before the start
   input  logic             start,
   input  logic [7:0]       block,
   input  logic             first,
@@ -83,12 +84,14 @@ module fusion_half #(
   end
 
   // CLOCK GATE
-  // The enable is the OR of the load conditions below and the reset. No
-  // register behind the gate loads on at_15.
+  // The gate is open in the cycles of the schedule from the sample to the
+  // output and in reset. A register that loads in every open cycle is read
+  // only in the open cycle after the step that needs it, so it holds the
+  // same value there as on a free clock. No register loads on at_15.
   logic gate_enable;
   logic gated_clock;
 
-  assign gate_enable = ~reset_n | (|est_out_valid) | start | at_8 | at_9 | at_10 | at_11
+  assign gate_enable = ~reset_n | sample | start | at_8 | at_9 | at_10 | at_11
                      | at_12 | at_13 | at_14 | at_16;
 
   clock_gate u_gate (
@@ -98,16 +101,9 @@ module fusion_half #(
     .clock_out  (gated_clock)
   );
 
-  // Only a lane whose sample_valid is set at the start is fused, and its
-  // sample came with that valid. The sample of any other lane reaches only
-  // est_in data that leaves without est_in_valid.
   always_ff @(posedge gated_clock) begin
-    for (int j = 0; j < 4; j++) begin
-      if (est_out_valid[j]) begin
-        sample_block[j] <= est_out_block[j];
-        sample_data[j] <= est_out_data[j];
-      end
-    end
+    sample_block <= est_out_block;
+    sample_data <= est_out_data;
   end
 
   // OFFSET AND CAPTURE (CYCLE 8)
@@ -167,19 +163,17 @@ module fusion_half #(
   end
 
   // FAR SIDE REGISTERS (CYCLE 9)
-  // The far side, the sum and the common phase product load only on the
-  // strobe of their step, one cycle after their inputs. Only the later
-  // steps of the same fusion read them.
+  // Stages from here on load in every open cycle where their inputs are held
+  // from one fusion to the next, and only the stages that feed back on the
+  // common phase are captured.
   logic [3:0][15:0] far_angle;
   logic [3:0]       far_present;
   logic [111:0]     far_matrix;
 
   always_ff @(posedge gated_clock) begin
-    if (at_8) begin
-      far_angle <= receive_angle;
-      far_present <= receive_present;
-      far_matrix <= receive_matrix;
-    end
+    far_angle <= receive_angle;
+    far_present <= receive_present;
+    far_matrix <= receive_matrix;
   end
 
   // LANES IN GLOBAL ORDER
@@ -383,11 +377,9 @@ module fusion_half #(
                     + 4'(counted_12[4]) + 4'(counted_12[5]) + 4'(counted_12[6]) + 4'(counted_12[7]);
 
   always_ff @(posedge gated_clock) begin
-    if (at_12) begin
-      sum <= sum_next;
-      count <= count_next;
-      scale <= cpr_tables_pkg::lane_reciprocal(count_next);
-    end
+    sum <= sum_next;
+    count <= count_next;
+    scale <= cpr_tables_pkg::lane_reciprocal(count_next);
   end
 
   // COMMON PHASE PRODUCT (CYCLE 14)
@@ -397,9 +389,7 @@ module fusion_half #(
   assign product = 32'(sum) * signed'({19'd0, scale});
 
   always_ff @(posedge gated_clock) begin
-    if (at_13) begin
-      phase_step <= product[27:12];
-    end
+    phase_step <= product[27:12];
   end
 
   // COMMON PHASE (CYCLE 15)
@@ -523,14 +513,10 @@ module fusion_half #(
     end
   end
 
-  // The partition takes the index and data only with est_in_valid, which
-  // can be high only in the cycle after at_16.
   always_ff @(posedge gated_clock) begin
-    if (at_16) begin
-      for (int j = 0; j < 4; j++) begin
-        est_in_block[j] <= block_8;
-        est_in_data[j] <= {fused_matrix[j], psi + offset[j]};
-      end
+    for (int j = 0; j < 4; j++) begin
+      est_in_block[j] <= block_8;
+      est_in_data[j] <= {fused_matrix[j], psi + offset[j]};
     end
   end
 
