@@ -141,9 +141,9 @@ Plan
    * - the tree's leaves behind those gates
      - leaf buffers that run every cycle
      - 0.5 a partition
-   * - gate each fusion half (about 4,600 flops)
+   * - gate each fusion half (4,588 flops, open 10 cycles in 64)
      - clock pins that load once a block
-     - 3.8
+     - 4.4
    * - the top tree's leaves behind those gates
      - leaf buffers that run every cycle
      - 1.5
@@ -151,5 +151,6 @@ Plan
      - clock pins that load on an apply
      - 0.4
 
-That is about 19.2 mW a partition and about 175 mW for the subsystem,
-against goals of 21.0 and 190 mW.
+That is about 19.2 mW a partition and about 170 mW for the subsystem
+(8 x 19.2, the top's own 4.0 and the PLL's 12.0), against goals of 21.0
+and 190 mW.

@@ -63,6 +63,7 @@ proc clock_nets_above {flop} {
 # A gate on an SRAM port drives the port's large clock pin, so it takes a stronger size, and it is
 # fed one level higher in the tree to make up for its own delay.
 set gate_master [[ord::get_db] findMaster $sram_gate_cell]
+if {$gate_master eq "NULL"} { error "no cell $sram_gate_cell for the SRAM clock gates" }
 set index 0
 foreach {sram entries} $sram_clock_entries {
   set pin_box [[$sram findITerm rclk] getBBox]
