@@ -402,3 +402,81 @@ over n. Outside the pivot case a lone step moves the other lanes by at most
 45/n degrees, under the 45 degrees that sets the slip flag, so the slip
 text holds. A window clear keeps ψ, and the decision-directed loop's
 budget is not touched by the fusion.
+
+Power round
+-----------
+
+The clock gating of release 2.0 was reviewed with the requirements, the
+plan's section Power and the proposed RTL and clock tree changes alone. The
+review worked each case cycle by cycle and ran the old and the new RTL side
+by side on random traffic. The partition's and the top's gates changed no
+output in those runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The fusion gate's enable took the OR of the four partitions'
+       ``est_out_valid``. Lanes 0 and 3 are 230 um apart, so any gate sits
+       at least 115 um from one pin, and the path adds an OR, the gate's
+       setup and the gate's earlier clock to the 150 ps estimate bus
+       budget, which was sized for one register beside the partition.
+     - medium
+     - The gate opens on the block timer's sample strobe, the cycle before
+       the fusion start, which is local to the spine.
+     - ``make release-match``; top bench; flat timing
+       (``make top-flat-timing``)
+   * - Registers that loaded in every cycle (samples, far side, sum, phase
+       product, ``est_in``) were given new load conditions behind the gate,
+       about 2,700 hold multiplexer bits, each a mutant that no test can
+       kill.
+     - medium
+     - The conditions are removed. These registers load in every cycle in
+       which the gate is open and are read only in the open cycle after
+       the step that loads what they need.
+     - ``make release-match``; top bench
+   * - The partition's tree script reads the SRAM gate cell, which the
+       proposed change did not show being set, and an unknown cell would
+       stop the swap.
+     - low
+     - The cell is set in the partition's settings (ICGx4) and the script
+       stops with its name if the library lacks it.
+     - partition flow, tree stage
+   * - The plan said gates are cloned where their flops spread, and the
+       scripts clone none.
+     - low
+     - Plan wording: no gate is cloned, because every enable meets timing
+       from one place and a clone would move the gating point up the tree.
+       Insertion and skew were measured with the gates in place.
+     - ``make top-clock-targets``
+   * - The plan said a core reset opens every gate, but the receive, the
+       inverse and both SRAM gates have no reset term.
+     - low
+     - Plan wording. None of these gates carries a register with a reset.
+     - ``make xcheck``
+   * - The estimate table was inconsistent: the subsystem sums to 170 mW,
+       not 175, and the fusion row's saving used an open share that its
+       own figures did not give.
+     - low
+     - The table was rebuilt from the flop counts and the open cycles.
+     - run power-01
+
+These cases held. Every gate's enable covers its registers' loads at the
+block boundaries, in the correlator's steps 1 to 15, the window steps 12,
+14 and 15, the interpolator's receive, inverse and segment loads and the
+fusion's schedule. A window change or lane disable in mid-block executes
+its clear through the window gate on the same cycle as before. The history
+SRAM's read data is used only in the cycle after each read. A reset of one
+cycle or more reaches every register with a reset behind a gate on the
+same edge as on a free clock, and in four-state simulation the gate latch
+is unknown only until the first low phase with a known enable, before the
+first edge that the reset acts on. Every gate's test enable is
+``scan_en``, so shift clocks every chain flop, and a ``scan_en`` pulse in
+function changed nothing. The enables come from flops at leaf latency, so
+the gates' hold checks have the tree's own margin, and their setup was
+timed in both modes at SS and FF. The SRAM gates are fed one level higher
+than the flops' leaves, so their path has the flops' cell count.
