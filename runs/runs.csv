@@ -38,3 +38,7 @@ signoff-clean-05,tracker,route,0.021,0.000,0.010,1,0,4622.6,29994,2026-12-24 805
 signoff-clean-05,cpr_top,eco,0.075,0.000,0.011,1,0,4893.0,35617,2026-12-24 805f4ba
 signoff-clean-05,tracker_eco,eco,0.021,0.000,0.008,84,0,4642.5,35564,2026-12-24 805f4ba
 signoff-clean-05,cpr_top_eco,eco,0.001,0.000,0.005,362,0,5516.6,40407,2026-12-24 805f4ba
+fold-01,tracker,route,0.019,0.000,0.009,,0,4925.6,32207,2026-12-24 ec5d25e
+fold-01,cpr_top,eco,0.062,0.000,0.013,,0,5561.0,40977,2026-12-24 ec5d25e
+gating-01,tracker,route,0.021,0.000,0.010,,0,4938.2,32250,2026-12-24 4f56a8d
+gating-01,cpr_top,eco,0.042,0.000,0.007,,0,5859.0,43732,2026-12-24 6a5e6a5
