@@ -4,7 +4,9 @@ set stage $::env(CHECK_STAGE)
 set root [file dirname [file dirname [file normalize [info script]]]]
 
 # TARGETS
-set target_utilization 0.52
+# The outline is release 1.0's, sized for 52% of its logic. Release 2.0's logic starts at 55.4% in it.
+set target_outline {66.744 133.380}
+set target_utilization 0.554
 set utilization_tolerance 0.02
 set target_aspect 2.0
 set aspect_tolerance 0.01
@@ -45,8 +47,8 @@ proc um {value} {
 
 # FLOW SETTINGS
 source $root/flow/tracker/settings.tcl
-if {abs($core_utilization - $target_utilization) > 1e-6} {
-  fail "flow utilization $core_utilization, planned $target_utilization"
+if {$die_size ne $target_outline} {
+  fail "flow outline $die_size um, frozen $target_outline um"
 }
 foreach {kind layers} [list signal $signal_layers clock $clock_layers] {
   if {[lindex [split $layers -] end] ne $top_layer} {
@@ -68,6 +70,9 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
+if {abs([um [$die dx]] - [lindex $target_outline 0]) > 1e-3 || abs([um [$die dy]] - [lindex $target_outline 1]) > 1e-3} {
+  fail [format "die %.3f x %.3f um, frozen %s um" [um [$die dx]] [um [$die dy]] $target_outline]
+}
 puts [format "utilization %.3f, die %.2f x %.2f um" $utilization [um [$die dx]] [um [$die dy]]]
 if {$stage eq "floorplan" && abs($utilization - $target_utilization) > $utilization_tolerance} {
   fail [format "utilization %.3f at the floorplan, planned %.2f" $utilization $target_utilization]
@@ -208,23 +213,34 @@ proc loads {net {inverted 0}} {
 }
 
 set scan_flops {}
+set clock_gates {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { dict set scan_flops [$inst getName] 0 }
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} { dict set scan_flops [$inst getName] 0 }
+  if {[string match ICG* $master]} { dict set clock_gates [$inst getName] 0 }
 }
 set enable_port [$block findBTerm scan_en]
 if {$stage ne "floorplan" && $enable_port eq "NULL"} {
   fail "no port scan_en"
 } elseif {$stage ne "floorplan"} {
-  set enable_loads {}
+  # scan_en reaches the scan enable of every scan flop and the test enable of every clock gate, so
+  # that shift clocks every flop.
+  set flop_loads 0
+  set gate_loads 0
   foreach entry [loads [$enable_port getNet]] {
     lassign $entry load inverted
-    if {[string match *ITerm* $load] && [[$load getMTerm] getName] eq "SE" && !$inverted} {
-      lappend enable_loads [[$load getInst] getName]
-    }
+    if {![string match *ITerm* $load] || [[$load getMTerm] getName] ne "SE" || $inverted} continue
+    set name [[$load getInst] getName]
+    if {[dict exists $scan_flops $name]} { incr flop_loads }
+    if {[dict exists $clock_gates $name]} { incr gate_loads }
   }
-  if {[llength $enable_loads] != [dict size $scan_flops]} {
-    fail "scan_en reaches [llength $enable_loads] of [dict size $scan_flops] scan flops"
+  if {$flop_loads != [dict size $scan_flops]} {
+    fail "scan_en reaches $flop_loads of [dict size $scan_flops] scan flops"
   }
+  if {$gate_loads != [dict size $clock_gates]} {
+    fail "scan_en reaches the test enable of $gate_loads of [dict size $clock_gates] clock gates"
+  }
+  puts "scan enable: [dict size $scan_flops] scan flops, [dict size $clock_gates] clock gates"
 
   set lengths {}
   for {set c 0} {$c < $chain_count} {incr c} {

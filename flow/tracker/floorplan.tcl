@@ -6,8 +6,8 @@ source $platform/setRC.tcl
 read_constraints
 
 # CORE SIZE
-# Cells are counted as they will stand after the swap to scan flops, so that the core starts at
-# the planned utilization with scan in place.
+# Cells are counted as they will stand after the swap to scan flops, so that the report gives the
+# starting utilization with scan in place.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -24,21 +24,15 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 
-# The die has the planned aspect around a core inset by the margin. Its width solves
-# (w - 2m) (a w - 2m) = core area, then the core is rounded to whole sites and rows.
-set site_width 0.054
 set row_height 0.270
 set m $core_margin
-set a $core_aspect
-set die_width [expr {(2 * $m * (1 + $a) + sqrt(4 * $m * $m * (1 + $a) ** 2 - 4 * $a * (4 * $m * $m - $core_area))) / (2 * $a)}]
-set core_width [expr {round(($die_width - 2 * $m) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $m}]
-set core_height [expr {round(($a * $die_width - 2 * $m) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $m}]
-puts [format "core size: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+lassign $die_size die_width die_height
+set core_width [expr {$die_width - 2 * $m}]
+set core_height [expr {$die_height - 2 * $m}]
+puts [format "core size: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.3f" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height \
+  [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

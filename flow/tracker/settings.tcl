@@ -1,6 +1,7 @@
 # FLOORPLAN
-set core_utilization 0.52
-set core_aspect 2.0                 ;# height over width
+# Release 1.0 sized the outline for 52% of its logic, and the outline stays for the chip's
+# integration. Release 2.0's logic starts at 55.4% of the core in it.
+set die_size {66.744 133.380}
 set core_margin 1.08                ;# four rows between core and die
 set macro_halo 2.0
 set tap_distance 25
