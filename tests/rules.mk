@@ -131,35 +131,51 @@ strobe-check-bad: $(STROBE_DIR)/obj/bench
 
 .PHONY: strobe-check strobe-check-bad
 # MUTANT PROOF
-# Sign-off's mutation test inverts u_correlator.cross_real[26] at the register's Q. A twin register
-# with that inversion is bound into the correlator, and k-induction from a reset in the first
-# cycle proves that at run step 11, the one step that takes far_branch into state, the twin reads as
-# cross_real and gives the same far_branch. The job names the sources by their path from the top folder,
-# so it runs from there.
+# Each job binds into the correlator a twin of one register as a survivor of the mutation test has it,
+# and k-induction from a reset in the first cycle proves that at run step 11, the one step that takes
+# far_branch into state, the twin reads as the original and gives the same far_branch. The jobs name
+# the sources by their path from the top folder, so they run from there.
+#   cross_real_twin      cross_real[26] inverted at the register's Q
+#   previous_angle_twin  previous_angle loaded on the inverted condition behind the window gate,
+#                        with scan enable low
 MUTANT_DIR     := $(TEST_BUILD)/mutant_proof
-MUTANT_JOB     := tests/mutant_proof/cross_real_twin.sby
 MUTANT_SECONDS := 600
 
-# $(1) task
-mutant_run = timeout $(MUTANT_SECONDS) sby -f -d $(MUTANT_DIR)/$(1) $(MUTANT_JOB) $(1) > $(MUTANT_DIR)/$(1).log 2>&1
+# $(1) job, $(2) task
+mutant_log = $(MUTANT_DIR)/$(1)_$(2).log
+mutant_run = timeout $(MUTANT_SECONDS) sby -f -d $(MUTANT_DIR)/$(1)_$(2) tests/mutant_proof/$(1).sby $(2) > $(call mutant_log,$(1),$(2)) 2>&1
+
+# $(1) job
+define mutant_proved
+@$(call mutant_run,$(1),proof) || { tail -20 $(call mutant_log,$(1),proof); exit 1; }
+@grep -E 'summary: (engine_0|successful|Elapsed clock)|DONE' $(call mutant_log,$(1),proof)
+@grep -q 'DONE (PASS, rc=0)' $(call mutant_log,$(1),proof)
+endef
+
+# Every bad task asks a question that lies over 60 cycles after reset, beyond the base case, so the
+# job must end UNKNOWN with the induction's counterexample on the job's own twin.
+# $(1) job
+define mutant_refuted
+@$(call mutant_run,$(1),bad); test $$? -eq 4 || { tail -20 $(call mutant_log,$(1),bad); exit 1; }
+@grep -E 'summary: (engine_0|  failed|Elapsed clock)|DONE' $(call mutant_log,$(1),bad)
+@grep -q 'returned pass for basecase' $(call mutant_log,$(1),bad)
+@grep -q 'returned FAIL for induction' $(call mutant_log,$(1),bad)
+@grep -q 'failed assertion .* at $(1).sv' $(call mutant_log,$(1),bad)
+@grep -q 'DONE (UNKNOWN, rc=4)' $(call mutant_log,$(1),bad)
+endef
 
 mutant-proof:
 	@mkdir -p $(MUTANT_DIR)
-	@$(call mutant_run,proof) || { tail -20 $(MUTANT_DIR)/proof.log; exit 1; }
-	@grep -E 'summary: (engine_0|successful)|DONE' $(MUTANT_DIR)/proof.log
-	@grep -q 'DONE (PASS, rc=0)' $(MUTANT_DIR)/proof.log
+	$(call mutant_proved,cross_real_twin)
+	$(call mutant_proved,previous_angle_twin)
 
-# The inverted Q in the hold path flips the twin every cycle, so after step 4 its read differs at
-# even steps and the same properties at step 10 must fail induction. Step 10 lies over 60 cycles
-# after reset, beyond the base case, so the job ends UNKNOWN with the induction's counterexample.
+# The inverted Q of cross_real flips the twin in every cycle that it holds, so after step 4 its read
+# differs at even steps, and the bad task asks at step 10. The previous_angle twin loads at steps 14
+# and 15 where the original loads at step 12, so the two differ at step 13, where its bad task asks.
 mutant-proof-bad:
 	@mkdir -p $(MUTANT_DIR)
-	@$(call mutant_run,bad); test $$? -eq 4 || { tail -20 $(MUTANT_DIR)/bad.log; exit 1; }
-	@grep -E 'summary: (engine_0|  failed)|DONE' $(MUTANT_DIR)/bad.log
-	@grep -q 'returned pass for basecase' $(MUTANT_DIR)/bad.log
-	@grep -q 'returned FAIL for induction' $(MUTANT_DIR)/bad.log
-	@grep -q 'failed assertion .* at cross_real_twin.sv' $(MUTANT_DIR)/bad.log
-	@grep -q 'DONE (UNKNOWN, rc=4)' $(MUTANT_DIR)/bad.log
+	$(call mutant_refuted,cross_real_twin)
+	$(call mutant_refuted,previous_angle_twin)
 
 .PHONY: mutant-proof mutant-proof-bad
 
