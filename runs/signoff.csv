@@ -1,19 +1,21 @@
 name,figure,value
 cpr_top,bench_dd_loop_cycles,7
+cpr_top,bench_phase_step_late_errors,0
+cpr_top,bench_phase_step_recovery_cycles,104
 cpr_top,bench_symbols_per_cycle,2
-cpr_top,cell_area_um2,4893.4
-cpr_top,core_area_um2,127090
-cpr_top,die_area_um2,128880
+cpr_top,cell_area_um2,5843.33
+cpr_top,core_area_um2,127092
+cpr_top,die_area_um2,128881
 cpr_top,excepted_endpoints,667
 cpr_top,exceptions,16
-cpr_top,hold_slack_ns,0.009953
+cpr_top,hold_slack_ns,0.005473
 cpr_top,max_delays_ns,1
 cpr_top,period_ns,6.4
-cpr_top,power_mw,222.82
-cpr_top,setup_slack_ns,0.07521
-cpr_top,synth_cells,24877
-cpr_top,timed_endpoints,25117
-cpr_top,wire_length_um,425840
+cpr_top,power_mw,165.691
+cpr_top,setup_slack_ns,0.022442
+cpr_top,synth_cells,27884
+cpr_top,timed_endpoints,26801
+cpr_top,wire_length_um,459994
 cpr_top_eco,bench_dd_loop_cycles,7
 cpr_top_eco,bench_phase_step_late_errors,0
 cpr_top_eco,bench_phase_step_recovery_cycles,104
@@ -32,19 +34,21 @@ cpr_top_eco,synth_cells,27824
 cpr_top_eco,timed_endpoints,26789
 cpr_top_eco,wire_length_um,480301
 tracker,bench_dd_loop_cycles,7
+tracker,bench_phase_step_late_errors,0
+tracker,bench_phase_step_recovery_cycles,111
 tracker,bench_symbols_per_cycle,2
-tracker,cell_area_um2,4107.6
-tracker,core_area_um2,8474.7
-tracker,die_area_um2,8902.3
+tracker,cell_area_um2,4451.22
+tracker,core_area_um2,8474.71
+tracker,die_area_um2,8902.31
 tracker,excepted_endpoints,0
 tracker,exceptions,2
-tracker,hold_slack_ns,0.00934
+tracker,hold_slack_ns,0.009818
 tracker,period_ns,1
-tracker,power_mw,25.186
-tracker,setup_slack_ns,0.026659
-tracker,synth_cells,27827
-tracker,timed_endpoints,12124
-tracker,wire_length_um,132820
+tracker,power_mw,18.7627
+tracker,setup_slack_ns,0.028495
+tracker,synth_cells,29879
+tracker,timed_endpoints,12746
+tracker,wire_length_um,147506
 tracker_eco,bench_dd_loop_cycles,7
 tracker_eco,bench_phase_step_late_errors,0
 tracker_eco,bench_phase_step_recovery_cycles,111
