@@ -233,5 +233,5 @@ top-check-keepout-bad: $(TOP_BUILD)/final.gds
 	! CHECK_DEF=$(TOP_BUILD)/keepout_bad.def TRACKER_LEF=$(TRACKER_LEF) $(KEEPOUT_CHECK) > $(TOP_LOGS)/keepout_bad.log
 	@grep -E $(KEEPOUT_LINES) $(TOP_LOGS)/keepout_bad.log
 	@grep -q '^keepout: cell u_pll_control\.lock_lost' $(TOP_LOGS)/keepout_bad.log
-	@grep -q '^keepout: wire of ref_clk on M5' $(TOP_LOGS)/keepout_bad.log
+	@grep -q '^keepout: wire of \S*ref_clk on M5' $(TOP_LOGS)/keepout_bad.log
 	@grep -q '^keepout: wire of rst_n on M4' $(TOP_LOGS)/keepout_bad.log
