@@ -42,5 +42,5 @@ fold-01,tracker,route,0.019,0.000,0.009,,0,4925.6,32207,2026-12-24 ec5d25e
 fold-01,cpr_top,eco,0.062,0.000,0.013,,0,5561.0,40977,2026-12-24 ec5d25e
 gating-01,tracker,route,0.021,0.000,0.010,,0,4938.2,32250,2026-12-24 4f56a8d
 gating-01,cpr_top,eco,0.042,0.000,0.007,,0,5859.0,43732,2026-12-24 6a5e6a5
-signoff-clean-06,tracker,route,0.028,0.000,0.010,,0,4451.2,29879,2026-12-25 003771a
-signoff-clean-06,cpr_top,eco,0.022,0.000,0.005,,0,5843.3,27884,2026-12-25 003771a
+signoff-clean-06,tracker,route,0.028,0.000,0.010,,0,4451.2,32597,2026-12-25 003771a
+signoff-clean-06,cpr_top,eco,0.022,0.000,0.005,,0,5843.3,43635,2026-12-25 003771a
