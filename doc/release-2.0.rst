@@ -6,9 +6,11 @@ both levels. It is bit for bit release 1.1 at every output of the
 subsystem, keeps both levels' outlines, pins and pin order, and draws
 165.7 mW on the workload at TT against 231.9 mW. One ``make signoff`` from a
 clean checkout of commit ``003771a`` (run signoff-clean-06) gave SIGNOFF
-PASS at both levels with the power goals met, and every own check passed.
-The release runs of the sign-off command passed on that build (run
-release-2.0).
+PASS at both levels with the power goals met. Every own check passed there
+except one bad case of the keep-out check, which then passed on the same
+build once its damage followed the buffered reference net (commit
+``a53f7a5``). The release runs of the sign-off command passed on that build
+(run release-2.0).
 
 What changed
 ------------
