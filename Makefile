@@ -46,7 +46,7 @@ synth: $(BUILD)/synth/tracker.v
 
 # FLOORPLAN, SCAN SWAP, POWER GRID AND PINS
 FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/tracker/floorplan.tcl flow/tracker/scan_swap.tcl \
-                     flow/tracker/pdn.tcl flow/tracker/pins.tcl
+                     flow/tracker/pdn.tcl flow/tracker/pins.tcl flow/tracker/pin_table.tcl
 
 $(BUILD)/floorplan.stamp: $(BUILD)/synth/tracker.v .FORCE
 	$(call stamp,$< $(FUNC_SDC) $(FLOORPLAN_SCRIPTS),$(ROUTER_VERSION))

@@ -57,3 +57,12 @@ $(addprefix release-,1.0 1.1): release-%:
 	$(MAKE) -C build/release-$* signoff THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS)
 
 .PHONY: $(addprefix release-,1.0 1.1)
+
+# PIN TABLES
+# The pins of both levels stay where release 1.0's layout put them. The tables in flow/ were written
+# from that layout's final DEFs, which make release-1.0 builds again under build/release-1.0.
+pin-tables:
+	$(PYTHON_EXE) scripts/pin_table.py build/release-1.0/build/tracker/final.def flow/tracker/pin_table.tcl
+	$(PYTHON_EXE) scripts/pin_table.py build/release-1.0/build/cpr_top/final.def flow/cpr_top/pin_table.tcl
+
+.PHONY: pin-tables

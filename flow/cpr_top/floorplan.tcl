@@ -161,37 +161,12 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
     -halo_width_x 2 -halo_width_y 2 -row_min_width 14
 
 # PINS
-set east_of_lane3 [expr {[dict get $partition_x 3] + $partition_width}]
-set west_of_lane4 [dict get $partition_x 4]
-foreach lane {0 1 2 3 4 5 6 7} {
-    set low [expr {64 * $lane}]
-    set high [expr {64 * $lane + 63}]
-    set names [list sym_in_valid\[$lane\] sym_in_pilot\[$lane\] sym_out_valid\[$lane\]]
-    for {set bit $low} {$bit <= $high} {incr bit} {
-        lappend names sym_in_data\[$bit\] sym_out_data\[$bit\]
-    }
-    set x [dict get $partition_x $lane]
-    set_io_pin_constraint -pin_names $names -region top:[expr {$x + 1}]-[expr {$x + $partition_width - 1}]
-}
-set_io_pin_constraint -pin_names {clk_to_eq clk_to_dm core_ready} -region top:[expr {$east_of_lane3 + 1}]-[expr {$west_of_lane4 - 1}]
-
-# South edge, from west to east: the chains of lanes 0 to 3, the AHB-Lite slave up to the keep-out, then clocks, resets
-# and test control, and the chains of lanes 4 to 7 and of the top.
-set bus_ports [concat hclk hresetn [lmap port [get_ports ahb_*] { get_full_name $port }]]
-set_io_pin_constraint -pin_names $bus_ports -region bottom:[expr {$left - 100}]-[expr {$left - 2}]
-set_io_pin_constraint -pin_names {ref_clk rst_n pll_lock scan_clk scan_mode scan_en} -region bottom:[expr {$right + 2}]-[expr {$right + 30}]
-set west_chains {}
-set east_chains {}
-for {set chain 0} {$chain < 36} {incr chain} {
-    if {$chain < 16} {
-        lappend west_chains scan_in\[$chain\] scan_out\[$chain\]
-    } else {
-        lappend east_chains scan_in\[$chain\] scan_out\[$chain\]
-    }
-}
-set_io_pin_constraint -pin_names $west_chains -region bottom:$edge_margin-[expr {$left - 105}]
-set_io_pin_constraint -pin_names $east_chains -region bottom:[expr {$right + 35}]-[expr {$die_width - $edge_margin}]
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 5 -min_distance 2 -min_distance_in_tracks
+# Every pin stands where release 1.0's layout put it, so that the chip's integration holds through later releases.
+# Those places followed these rules: each lane's symbols on the north edge above its partition, the forwarded clocks
+# and core_ready between partitions 3 and 4, and on the south edge from west to east the chains of lanes 0 to 3, the
+# AHB-Lite slave up to the keep-out, then clocks, resets and test control, and the chains of lanes 4 to 7 and of the
+# top.
+source [file dirname [info script]]/pin_table.tcl
 
 # POWER GRID
 # Above the PLL's pin window the M5 straps start at the keep-out's north edge and stay 0.12 um clear of each pin's

@@ -40,7 +40,7 @@ top-synth: $(TOP_BUILD)/synth/cpr_top.v
 
 # FLOORPLAN AND POWER GRID
 TOP_FLOORPLAN_SCRIPTS := flow/cpr_top/libraries.tcl flow/cpr_top/floorplan.tcl flow/cpr_top/pdn.tcl \
-                         flow/tracker/scan_swap.tcl
+                         flow/tracker/scan_swap.tcl flow/cpr_top/pin_table.tcl
 
 $(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth/cpr_top.v .FORCE
 	$(call stamp,$< $(TOP_FUNC_SDC) $(TRACKER_LEF) $(TRACKER_LIBS) $(PLL_VIEWS) $(TOP_FLOORPLAN_SCRIPTS),$(ROUTER_VERSION))
