@@ -73,3 +73,18 @@ moves no wire. Run on this build afterwards, the check names all three::
 
 A second clean run from the fixed commit (signoff-clean-07) was started to
 confirm the whole set.
+
+Pins
+----
+
+The hand-off of this build (``make handoff``, 28 files) showed that the
+fresh layouts had placed the pins anew: 341 of the partition's 444 pins and
+1,144 of the top's 1,228 stood elsewhere than in release 1.1's abstracts,
+although outlines, pin names and their order were the same. The pin placer
+had followed release 1.0's rules on a changed netlist. That breaks the
+chip's integration, so this build is not released. Commit ``1f68c2b``
+places every pin from tables written from release 1.0's final DEFs; the
+partition's pins then equal release 1.1's and the top's LEF abstract is
+byte for byte release 1.1's. The partition's release run on this build
+passed (``signoff run --release``, 31 items); the top's was stopped.
+Run signoff-clean-07 signs off the fixed commit.
