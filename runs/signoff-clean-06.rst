@@ -86,5 +86,5 @@ chip's integration, so this build is not released. Commit ``1f68c2b``
 places every pin from tables written from release 1.0's final DEFs; the
 partition's pins then equal release 1.1's and the top's LEF abstract is
 byte for byte release 1.1's. The partition's release run on this build
-passed (``signoff run --release``, 31 items); the top's was stopped.
+passed (``signoff run --release``, 29 items); the top's was stopped.
 Run signoff-clean-07 signs off the fixed commit.
