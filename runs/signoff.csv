@@ -3,7 +3,7 @@ cpr_top,bench_dd_loop_cycles,7
 cpr_top,bench_phase_step_late_errors,0
 cpr_top,bench_phase_step_recovery_cycles,104
 cpr_top,bench_symbols_per_cycle,2
-cpr_top,cell_area_um2,5843.33
+cpr_top,cell_area_um2,5493.42
 cpr_top,core_area_um2,127092
 cpr_top,die_area_um2,128881
 cpr_top,excepted_endpoints,667
