@@ -78,8 +78,8 @@ straps a net over the PLL. The PLL draws 6 mW, as its Liberty states.
 Sign-off adds the 6 mW of the limits to it, so the AVDD drop is judged at
 12 mW.
 
-On the workload, at the typical corner, the subsystem draws 165.7 mW in
-release 2.0, of which each partition draws 18.8 mW (run signoff-clean-06).
+On the workload, at the typical corner, the subsystem draws 164.84 mW in
+release 2.0, of which each partition draws 18.7 mW (run signoff-clean-07).
 Release 1.0 drew 222.8 mW and release 1.1 231.9 mW. The SRAMs' share rests
 on their typical-only views, and the figure counts the PLL at 12 mW.
 
@@ -97,8 +97,8 @@ Their trees are given 150 to 200 ps from the PLL's output pin at SS, and
 ``scan_clk``. They come out at 169.9 to 194.9 ps at SS, and our registers
 and SRAMs see ``clk_core`` 352.5 to 438.7 ps after the same pin (run
 signoff-clean-01). In release 1.1 the figures are 170.7 to 195.8 ps and
-361.9 to 475.8 ps (run signoff-clean-05), in release 2.0 159.9 to 183.2 ps
-and 403.2 to 506.7 ps, clock gates included (run signoff-clean-06). The subsystem's Liberty model
+361.9 to 475.8 ps (run signoff-clean-05), in release 2.0 159.8 to 183.0 ps
+and 388.9 to 484.0 ps, clock gates included (run signoff-clean-07). The subsystem's Liberty model
 holds no arc to these outputs, because the core clock starts inside it, so
 the chip takes these latencies from here.
 
@@ -248,7 +248,9 @@ both levels (``doc/release-2.0.rst``). For the chip:
 
 - The outline, pins, pin order and layers of both levels are release
   1.0's, as are the PLL keep-out, the power grid and the bump pattern. The
-  partition's logic fills more of its core (55.4% at the start).
+  flow places every pin from a table written from release 1.0's layout, and
+  the top's LEF abstract is byte for byte release 1.1's. The partition's
+  logic fills more of its core (55.4% at the start).
 - Every view is new and must be taken as a set from ``make handoff`` (run
   release-2.0).
 - The register map, reset order, ``core_ready`` and the latencies are
@@ -257,11 +259,11 @@ both levels (``doc/release-2.0.rst``). For the chip:
 - ``est_in_block`` and ``est_in_data`` between the fusion and the
   partitions now hold between estimates. They are read only with
   ``est_in_valid``, so nothing outside the macro sees the change.
-- Power on the workload falls from 231.9 to 165.7 mW at TT. Because the
+- Power on the workload falls from 231.9 to 164.84 mW at TT. Because the
   gates follow the pilot blocks, the current now has a component at the
   block rate (one block every 64 cycles, 15.6 MHz), which the chip's
   supply network sees at the macro's edge.
-- ``clk_to_eq`` and ``clk_to_dm`` lie at 159.9 to 183.2 ps, inside the
+- ``clk_to_eq`` and ``clk_to_dm`` lie at 159.8 to 183.0 ps, inside the
   window of 150 to 200 ps.
 
 Estimates

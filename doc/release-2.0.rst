@@ -2,15 +2,19 @@ Release 2.0
 ===========
 
 Release 2.0 is release 1.1's function with clock gating, laid out anew at
-both levels. It is bit for bit release 1.1 at every output of the
-subsystem, keeps both levels' outlines, pins and pin order, and draws
-165.7 mW on the workload at TT against 231.9 mW. One ``make signoff`` from a
-clean checkout of commit ``003771a`` (run signoff-clean-06) gave SIGNOFF
-PASS at both levels with the power goals met. Every own check passed there
-except one bad case of the keep-out check, which then passed on the same
-build once its damage followed the buffered reference net (commit
-``a53f7a5``). The release runs of the sign-off command passed on that build
-(run release-2.0).
+both levels. Its outputs equal release 1.1's in every run of the locked
+testbench and in a long random run beside release 1.1's RTL. It keeps both
+levels' outlines, pins and pin order, and draws 164.84 mW on the workload
+at TT against 231.9 mW.
+
+One ``make signoff`` from a clean checkout of commit ``1f68c2b`` (run
+signoff-clean-07) gave SIGNOFF PASS on the partition, and every own check
+passed. The top passed every check with the power goals met but the record
+of its cell area, which fell 6% with the pins in their old places. That
+figure was recorded from the same build (commit ``bb5d79d``), and the
+release runs followed on it (run release-2.0). An earlier clean run
+(signoff-clean-06) passed sign-off on a layout whose pin placer had moved
+the pins, and is not released.
 
 What changed
 ------------
@@ -31,7 +35,9 @@ What changed
 - Both levels were laid out from the new RTL, not by ECO. The partition's
   tree is built from four buffer sizes, the SRAM port gates are sized up
   and fed a level higher in the tree, and the top's tree is built through
-  the gates (run gating-01).
+  the gates (run gating-01). Every pin is placed from a table written from
+  release 1.0's layout, so the top's LEF abstract is byte for byte release
+  1.1's and the partition's pins are unchanged.
 
 The function was checked against release 1.1 by the locked testbench's
 twelve runs at both levels and by ``make release-match``, which runs the
@@ -44,7 +50,7 @@ Before and after
 ----------------
 
 Release 1.1's figures are from run signoff-clean-05 (commit ``805f4ba``),
-release 2.0's from run signoff-clean-06 (commit ``003771a``).
+release 2.0's from run signoff-clean-07 (commit ``1f68c2b``).
 
 .. list-table::
    :header-rows: 1
@@ -54,46 +60,46 @@ release 2.0's from run signoff-clean-06 (commit ``003771a``).
      - Release 2.0
    * - partition power at TT (goal 21.0 mW)
      - 26.20 mW
-     - 18.76 mW
+     - 18.68 mW
    * - subsystem power at TT (goal 190 mW)
      - 231.90 mW
-     - 165.69 mW
+     - 164.84 mW
    * - partition power: SRAMs, tree, flops, logic, leakage
      - 15.59, 1.55, 4.27, 4.49, 0.30 mW
-     - 10.43, 0.94, 2.87, 4.24, 0.28 mW
+     - 10.43, 0.87, 2.83, 4.27, 0.28 mW
    * - top's own power with the PLL's 12 mW: tree, flops, logic
      - 22.33 mW: 2.74, 5.92, 1.62
-     - 15.59 mW: 0.95, 1.20, 1.39
+     - 15.44 mW: 1.07, 1.20, 1.13
    * - partition setup, hold (SS, FF)
      - +29.4, +8.3 ps
-     - +28.5, +9.8 ps
+     - +23.7, +9.6 ps
    * - top setup, hold (SS, FF)
      - +1.3, +4.6 ps
-     - +22.4, +5.5 ps
+     - +34.4, +8.2 ps
    * - flat setup (func, SS), hold (FF)
      - +1, +5 ps
-     - +18, +5 ps
+     - +14, +8 ps
    * - clock insertion, skew over both levels
      - 361.9 to 475.8 ps, 60.1 ps
-     - 403.2 to 506.7 ps, 43.2 ps
+     - 388.9 to 484.0 ps, 40.3 ps
    * - ``clk_to_eq``, ``clk_to_dm``
      - 170.7 to 195.8 ps
-     - 159.9 to 183.2 ps
+     - 159.8 to 183.0 ps
    * - SLVT share: partition, top, subsystem
      - 10.51%, 10.72%, 10.54%
-     - 0%, 6.45%, 0.92%
+     - partition 0%, top 6.64%, subsystem 0.88%
    * - synthesized cells: partition, top
      - 29,704, 27,824
      - 29,879, 27,884
    * - cell area: partition, top
      - 4,642.5, 5,516.6 um2
-     - 4,451.2, 5,843.3 um2
+     - 4,458.9, 5,493.4 um2
    * - die area: partition, top
      - 8,902 um2, 128,881 um2
      - unchanged
    * - static IR drop: partition, top's worst rail
      - 0.30%, 1.04%
-     - 0.29%, 1.01%
+     - 0.48%, 1.01%
    * - round trip, DD loop, throughput
      - 25, 7 cycles, 2.0
      - 25, 7 cycles, 2.0
@@ -105,7 +111,7 @@ What is delivered
 -----------------
 
 ``make handoff`` collects the views of release 2.0 from the build of run
-signoff-clean-06 with their manifest (run release-2.0): both GDS files,
+signoff-clean-07 with their manifest (run release-2.0): both GDS files,
 LEF abstracts, Liberty at SS, TT and FF, gate netlists, SPEF and the
 hand-off SDC, and the PLL views. The integration notes give what changes
 for the chip.
@@ -120,7 +126,8 @@ Open items
   reset mutant, which is equivalent by reasoning alone (plan, section Known
   limits).
 - The partition outline is release 1.0's, and release 2.0's logic starts at
-  55.4% of its core, above the 52% to which the outline was sized.
+  55.4% of its core, above the 52% to which the outline was sized. Its
+  static drop is 0.48% against the partition's share of 0.5%.
 - The power figures rest on typical-only SRAM views and on zero-delay
   activity, and count the PLL's 6 mW twice.
 - The known limits of release 1.1 stand: the pivot dependence of the common

@@ -86,4 +86,4 @@ Results
 The top's flat and clock figures are from the layout with the fusion gate
 opened by ``est_out_valid`` and the partition with a BUFx12 tree. Both
 changed afterwards (design review, power round), and run
-signoff-clean-06 gives the final figures.
+signoff-clean-07 gives the final figures.

@@ -44,3 +44,5 @@ gating-01,tracker,route,0.021,0.000,0.010,,0,4938.2,32250,2026-12-24 4f56a8d
 gating-01,cpr_top,eco,0.042,0.000,0.007,,0,5859.0,43732,2026-12-24 6a5e6a5
 signoff-clean-06,tracker,route,0.028,0.000,0.010,,0,4451.2,32597,2026-12-25 003771a
 signoff-clean-06,cpr_top,eco,0.022,0.000,0.005,,0,5843.3,43635,2026-12-25 003771a
+signoff-clean-07,tracker,route,0.024,0.000,0.010,,0,4458.9,32713,2026-12-25 1f68c2b
+signoff-clean-07,cpr_top,eco,0.034,0.000,0.008,,0,5493.4,39945,2026-12-25 1f68c2b
