@@ -9,7 +9,13 @@ views.
 ::
 
     SIGNOFF PASS tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    TOPRELEASE
+    SIGNOFF PASS cpr_top: 31 passed; not applicable: frozen, antenna, faults
+
+The top's first release run on this build failed on levels and record: it
+started while the partition's release run was still writing its report, so
+it found no finished run of the partition on this GDS and priced the
+partitions at nothing (power 15.44 mW against 165.69 recorded). Started
+again once both partition runs had finished, it passed with 164.84 mW.
 
 ``make handoff`` wrote 28 files and ``MANIFEST.txt`` to ``build/handoff``:
 the GDS, LEF abstract, Liberty at SS, TT and FF, gate netlist, SPEF and the
