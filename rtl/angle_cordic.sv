@@ -6,7 +6,7 @@ module angle_cordic (
   input  logic signed [15:0] load_x,
   input  logic signed [15:0] load_y,
   input  logic        [15:0] load_angle,
-  output logic        [15:0] angle         // valid seven cycles after the load
+  output logic        [15:0] angle         // valid for one cycle, seven cycles after the load
 );
 
   logic               running;
@@ -67,12 +67,13 @@ module angle_cordic (
     end
   end
 
+  // The iterations go on past the seventh pair, since the angle is read only in the cycle after it.
   always_ff @(posedge clk) begin
     if (load) begin
       x <= load_x;
       y <= load_y;
       z <= load_angle;
-    end else if (running) begin
+    end else begin
       x <= final_x;
       y <= final_y;
       z <= final_z;

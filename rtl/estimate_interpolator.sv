@@ -53,7 +53,10 @@ module estimate_interpolator (
   logic        [21:0]           phase_sum;         // 64 phi(k-1) + q wrap(phi(k) - phi(k-1))
 
   logic                         receive_clock;
+  logic                         pending_clock;
   logic                         segment_clock;
+  logic                         step_clock;
+  logic                         sum_clock;
 
   // EST_IN INPUT REGISTER
   always_ff @(posedge clk) begin
@@ -72,10 +75,8 @@ module estimate_interpolator (
   );
 
   always_ff @(posedge receive_clock) begin
-    if (est_in_valid) begin
-      received_block <= est_in_block;
-      received_data <= est_in_data;
-    end
+    received_block <= est_in_block;
+    received_data <= est_in_data;
   end
 
   always_comb begin
@@ -116,19 +117,32 @@ module estimate_interpolator (
   // PENDING ESTIMATE
   assign pending_load = inverse_done & inverse_usable;
 
-  // The pending and current estimates and the steps load once a block.
+  // The pending estimate, the current estimate and the steps load once a block, each on a gate
+  // whose enable is its load condition. The current estimate also loads in reset.
+  clock_gate u_gate_pending (
+    .clock_in    (clk),
+    .enable      (pending_load),
+    .test_enable (test_enable),
+    .clock_out   (pending_clock)
+  );
+
   clock_gate u_gate_segment (
     .clock_in    (clk),
-    .enable      (pending_load | segment_start | !rst_n),
+    .enable      (segment_start | !rst_n),
     .test_enable (test_enable),
     .clock_out   (segment_clock)
   );
 
-  always_ff @(posedge segment_clock) begin
-    if (pending_load) begin
-      pending_matrix <= inverse_matrix;
-      pending_phase <= received_data[15:0];
-    end
+  clock_gate u_gate_step (
+    .clock_in    (clk),
+    .enable      (segment_start),
+    .test_enable (test_enable),
+    .clock_out   (step_clock)
+  );
+
+  always_ff @(posedge pending_clock) begin
+    pending_matrix <= inverse_matrix;
+    pending_phase <= received_data[15:0];
   end
 
   always_ff @(posedge clk) begin
@@ -189,7 +203,7 @@ module estimate_interpolator (
         current_matrix[component] <= '0;
       end
       current_phase <= '0;
-    end else if (segment_start) begin
+    end else begin
       current_matrix <= next_matrix;
       current_phase <= next_phase;
     end
@@ -204,24 +218,29 @@ module estimate_interpolator (
   end
 
   // INTERPOLATION
-  always_ff @(posedge segment_clock) begin
-    if (segment_start) begin
-      for (int component = 0; component < 8; component++) begin
-        matrix_step[component] <= (WIDTH+1)'(next_matrix[component]) - (WIDTH+1)'(current_matrix[component]);
-      end
-      phase_step <= next_phase - current_phase;
+  always_ff @(posedge step_clock) begin
+    for (int component = 0; component < 8; component++) begin
+      matrix_step[component] <= (WIDTH+1)'(next_matrix[component]) - (WIDTH+1)'(current_matrix[component]);
     end
+    phase_step <= next_phase - current_phase;
   end
 
-  always_ff @(posedge clk) begin
+  // The sums hold still across a gap, so the segment goes on at the right position when the
+  // next block arrives. A segment start always comes with next_open.
+  clock_gate u_gate_sum (
+    .clock_in    (clk),
+    .enable      (next_open),
+    .test_enable (test_enable),
+    .clock_out   (sum_clock)
+  );
+
+  always_ff @(posedge sum_clock) begin
     if (segment_start) begin
       for (int component = 0; component < 8; component++) begin
         matrix_sum[component] <= (WIDTH+6)'(current_matrix[component]) <<< 6;
       end
       phase_sum <= {current_phase, 6'd0};
-    end else if (next_open) begin
-      // The sums hold still across a gap, so the segment goes on at the
-      // right position when the next block arrives.
+    end else begin
       for (int component = 0; component < 8; component++) begin
         matrix_sum[component] <= matrix_sum[component] + (WIDTH+6)'(matrix_step[component]);
       end

@@ -44,7 +44,9 @@ module matrix_inverse (
     end
   end
 
-  // The data path loads only from the start to the last row.
+  // The data path loads only from the start to the last row. The products, the determinant, the
+  // mantissa and row X load on every edge of the gate, because each is read only in the cycle
+  // after its own step.
   clock_gate u_gate (
     .clock_in    (clk),
     .enable      (start | (progress[4:0] != 5'd0)),
@@ -103,20 +105,16 @@ module matrix_inverse (
   end
 
   always_ff @(posedge inverse_clock) begin
-    if (start || row_x_step || row_y_step) begin
-      for (int unit = 0; unit < 4; unit++) begin
-        product[unit] <= 28'(multiplicand[unit]) * 28'(right_operand[unit])
-                       + (negate[unit] ? 28'(right_operand[unit]) : 28'sd0)
-                       + rounding_half;
-      end
+    for (int unit = 0; unit < 4; unit++) begin
+      product[unit] <= 28'(multiplicand[unit]) * 28'(right_operand[unit])
+                     + (negate[unit] ? 28'(right_operand[unit]) : 28'sd0)
+                     + rounding_half;
     end
   end
 
   // DETERMINANT
   always_ff @(posedge inverse_clock) begin
-    if (progress[0]) begin
-      determinant <= 29'(product[0]) - 29'(product[1]) - 29'(product[2]) + 29'(product[3]);
-    end
+    determinant <= 29'(product[0]) - 29'(product[1]) - 29'(product[2]) + 29'(product[3]);
   end
 
   // MANTISSA
@@ -133,9 +131,9 @@ module matrix_inverse (
   assign mantissa_shift = (determinant_length > 5'd10) ? determinant_length - 5'd10 : 5'd0;
 
   always_ff @(posedge inverse_clock) begin
+    mantissa <= 10'(determinant[27:0] >> mantissa_shift);
     if (progress[1]) begin
       determinant_usable <= (determinant >= 29'sd1024);
-      mantissa <= 10'(determinant[27:0] >> mantissa_shift);
       scale <= determinant_length + 5'd1 - 5'(FRACTION);
     end
   end
@@ -165,9 +163,7 @@ module matrix_inverse (
   end
 
   always_ff @(posedge inverse_clock) begin
-    if (progress[4]) begin
-      rounded_row_x <= rounded_now;
-    end
+    rounded_row_x <= rounded_now;
   end
 
   assign inverse = {rounded_now, rounded_row_x};

@@ -26,8 +26,8 @@ module phase_refiner (
   logic signed [11:0] rotation_sine;
   logic signed [9:0]  corrected_real [4];
   logic signed [9:0]  corrected_imag [4];
-  logic signed [23:0] rotated_sum_real [4];
-  logic signed [23:0] rotated_sum_imag [4];
+  logic signed [21:0] rotated_sum_real [4];  // the table's |cos| + |sin| is at most 2895
+  logic signed [21:0] rotated_sum_imag [4];
   logic        [63:0] rotated_data;
 
   logic signed [7:0]  decided_real [4];
@@ -54,12 +54,14 @@ module phase_refiner (
   logic        [2:0]  loop_valid;            // one cycle to three cycles after the output register
   logic        [1:0]  slip_quadrant [2];
   logic               pilot_check [2];
-  logic signed [13:0] pilot_x [2];
-  logic signed [13:0] pilot_y [2];
-  logic        [15:0] pilot_angle;
+  logic signed [10:0] pilot_turned_x;        // half the turned pilot product, which is even
+  logic signed [10:0] pilot_turned_y;
+  logic signed [12:0] pilot_middle_x;
+  logic signed [12:0] pilot_middle_y;
+  logic        [2:0]  pilot_turns;           // directions of CORDIC steps 1 to 3
   logic signed [13:0] middle_x;
   logic signed [13:0] middle_y;
-  logic        [15:0] middle_angle;
+  logic        [2:0]  middle_turns;
   logic signed [13:0] step_x;
   logic signed [13:0] final_x;
   logic signed [13:0] last_x;
@@ -118,20 +120,20 @@ module phase_refiner (
 
   always_ff @(posedge clk) begin
     for (int value = 0; value < 4; value++) begin
-      rotated_sum_real[value] <= 24'(corrected_real[value]) * 24'(rotation_cosine)
-                               + 24'(corrected_imag[value]) * 24'(rotation_sine)
-                               + 24'sd1024;
-      rotated_sum_imag[value] <= 24'(corrected_imag[value]) * 24'(rotation_cosine)
-                               - 24'(corrected_real[value]) * 24'(rotation_sine)
-                               + 24'sd1024;
+      rotated_sum_real[value] <= 22'(corrected_real[value]) * 22'(rotation_cosine)
+                               + 22'(corrected_imag[value]) * 22'(rotation_sine)
+                               + 22'sd1024;
+      rotated_sum_imag[value] <= 22'(corrected_imag[value]) * 22'(rotation_cosine)
+                               - 22'(corrected_real[value]) * 22'(rotation_sine)
+                               + 22'sd1024;
     end
   end
 
   // OUTPUT REGISTER
-  function automatic logic [7:0] saturate(logic signed [23:0] value);
-    if (value > 24'sd127) begin
+  function automatic logic [7:0] saturate(logic signed [21:0] value);
+    if (value > 22'sd127) begin
       saturate = 8'h7f;
-    end else if (value < -24'sd128) begin
+    end else if (value < -22'sd128) begin
       saturate = 8'h80;
     end else begin
       saturate = value[7:0];
@@ -241,28 +243,38 @@ module phase_refiner (
     endcase
   end
 
-  always_comb begin
-    middle_x = pilot_x[0];
-    middle_y = pilot_y[0];
-    middle_angle = '0;
+  // The first three steps keep only their directions, from which the next stage forms the angle.
+  function automatic logic [15:0] turns_angle(logic [2:0] turns);
+    turns_angle = '0;
     for (int step = 1; step <= 3; step++) begin
+      if (turns[step-1]) begin
+        turns_angle = turns_angle + cpr_tables_pkg::cordic_angle(step);
+      end else begin
+        turns_angle = turns_angle - cpr_tables_pkg::cordic_angle(step);
+      end
+    end
+  endfunction
+
+  always_comb begin
+    middle_x = 14'(pilot_turned_x) <<< 1;
+    middle_y = 14'(pilot_turned_y) <<< 1;
+    for (int step = 1; step <= 3; step++) begin
+      middle_turns[step-1] = (middle_y >= 0);
       if (middle_y >= 0) begin
         step_x = middle_x + (middle_y >>> step);
         middle_y = middle_y - (middle_x >>> step);
-        middle_angle = middle_angle + cpr_tables_pkg::cordic_angle(step);
       end else begin
         step_x = middle_x - (middle_y >>> step);
         middle_y = middle_y + (middle_x >>> step);
-        middle_angle = middle_angle - cpr_tables_pkg::cordic_angle(step);
       end
       middle_x = step_x;
     end
   end
 
   always_comb begin
-    final_x = pilot_x[1];
-    final_y = pilot_y[1];
-    final_angle = pilot_angle;
+    final_x = 14'(pilot_middle_x);
+    final_y = 14'(pilot_middle_y);
+    final_angle = turns_angle(pilot_turns);
     for (int step = 4; step <= 5; step++) begin
       if (final_y >= 0) begin
         last_x = final_x + (final_y >>> step);
@@ -305,11 +317,11 @@ module phase_refiner (
   end
 
   always_ff @(posedge clk) begin
-    pilot_x[0] <= turned_x;
-    pilot_y[0] <= turned_y;
-    pilot_x[1] <= middle_x;
-    pilot_y[1] <= middle_y;
-    pilot_angle <= middle_angle;
+    pilot_turned_x <= 11'(turned_x >>> 1);
+    pilot_turned_y <= 11'(turned_y >>> 1);
+    pilot_middle_x <= 13'(middle_x);
+    pilot_middle_y <= 13'(middle_y);
+    pilot_turns <= middle_turns;
   end
 
   always_ff @(posedge clk) begin

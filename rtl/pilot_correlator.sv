@@ -57,8 +57,8 @@ module pilot_correlator (
   logic signed [24:0] determinant_imag_next;
   logic signed [24:0] determinant_real;
   logic signed [24:0] determinant_imag;
-  logic        [24:0] magnitude_bits;
-  logic        [4:0]  magnitude_length;
+  logic        [24:0] magnitude_next;
+  logic        [24:13] magnitude_bits;     // only bit lengths above 13 shift
   logic        [4:0]  normalize_shift;
   logic signed [15:0] normalized_real;
   logic signed [15:0] normalized_imag;
@@ -102,8 +102,6 @@ module pilot_correlator (
   logic               window_full;
   logic               clear_pending;
   logic               clear_execute;
-  logic               update_row;
-  logic        [1:0]  update_first;
   logic signed [15:0] history_real [2];
   logic signed [15:0] history_imag [2];
   logic signed [13:0] mean_real [4];
@@ -111,8 +109,14 @@ module pilot_correlator (
 
   logic               pilot_clock;
   logic               sequence_clock;
+  logic               product_clock;
   logic               window_clock;
+  logic               window_low_clock;
+  logic               window_high_clock;
+  logic               output_clock;
   logic               window_load;
+  logic               window_clear_load;
+  logic               estimate_load;
 
   logic               history_read;
   logic        [5:0]  history_read_address;
@@ -167,25 +171,24 @@ module pilot_correlator (
     end
   end
 
+  // The accumulators have no reset and load on every edge that the gate passes.
   clock_gate u_gate_pilots (
     .clock_in    (clk),
-    .enable      (pilot_slot | !rst_n),
+    .enable      (pilot_slot),
     .test_enable (test_enable),
     .clock_out   (pilot_clock)
   );
 
   always_ff @(posedge pilot_clock) begin
-    if (pilot_slot) begin
-      for (int row = 0; row < 2; row++) begin
-        correlation_real[2*row] <= (first_pilot ? 12'sd0 : correlation_real[2*row])
-                                 + 12'(pilot_real[row]);
-        correlation_imag[2*row] <= (first_pilot ? 12'sd0 : correlation_imag[2*row])
-                                 + 12'(pilot_imag[row]);
-        correlation_real[2*row+1] <= (first_pilot ? 12'sd0 : correlation_real[2*row+1])
-                                   + (column_negative ? -12'(pilot_real[row]) : 12'(pilot_real[row]));
-        correlation_imag[2*row+1] <= (first_pilot ? 12'sd0 : correlation_imag[2*row+1])
-                                   + (column_negative ? -12'(pilot_imag[row]) : 12'(pilot_imag[row]));
-      end
+    for (int row = 0; row < 2; row++) begin
+      correlation_real[2*row] <= (first_pilot ? 12'sd0 : correlation_real[2*row])
+                               + 12'(pilot_real[row]);
+      correlation_imag[2*row] <= (first_pilot ? 12'sd0 : correlation_imag[2*row])
+                               + 12'(pilot_imag[row]);
+      correlation_real[2*row+1] <= (first_pilot ? 12'sd0 : correlation_real[2*row+1])
+                                 + (column_negative ? -12'(pilot_real[row]) : 12'(pilot_real[row]));
+      correlation_imag[2*row+1] <= (first_pilot ? 12'sd0 : correlation_imag[2*row+1])
+                                 + (column_negative ? -12'(pilot_imag[row]) : 12'(pilot_imag[row]));
     end
   end
 
@@ -273,11 +276,17 @@ module pilot_correlator (
     end
   end
 
-  always_ff @(posedge sequence_clock) begin
-    if (determinant_step || reference_x_step || reference_y_step || row_x_step || row_y_step) begin
-      for (int index = 0; index < 8; index++) begin
-        product[index] <= left_operand[index] * right_operand[index];
-      end
+  // The products have a gate of their own, open in the five steps that form them.
+  clock_gate u_gate_product (
+    .clock_in    (clk),
+    .enable      (determinant_step | reference_x_step | reference_y_step | row_x_step | row_y_step),
+    .test_enable (test_enable),
+    .clock_out   (product_clock)
+  );
+
+  always_ff @(posedge product_clock) begin
+    for (int index = 0; index < 8; index++) begin
+      product[index] <= left_operand[index] * right_operand[index];
     end
   end
 
@@ -287,13 +296,15 @@ module pilot_correlator (
   assign determinant_imag_next = 25'(product[2]) + 25'(product[3])
                                - 25'(product[6]) - 25'(product[7]);
 
-  always_ff @(posedge sequence_clock) begin
-    if (run_step == 4'd2) begin
-      determinant_real <= determinant_real_next;
-      determinant_imag <= determinant_imag_next;
-      magnitude_bits <= (determinant_real_next[24] ? -determinant_real_next : determinant_real_next)
-                      | (determinant_imag_next[24] ? -determinant_imag_next : determinant_imag_next);
-    end
+  // The determinant loads with every product. The CORDIC reads it only in step 3, after the load
+  // at the end of step 2.
+  assign magnitude_next = (determinant_real_next[24] ? -determinant_real_next : determinant_real_next)
+                        | (determinant_imag_next[24] ? -determinant_imag_next : determinant_imag_next);
+
+  always_ff @(posedge product_clock) begin
+    determinant_real <= determinant_real_next;
+    determinant_imag <= determinant_imag_next;
+    magnitude_bits <= magnitude_next[24:13];
   end
 
   // MATRIX REFERENCE
@@ -338,18 +349,18 @@ module pilot_correlator (
   assign cross_angle = {cross_octant, 13'h1000};
 
   // NORMALIZATION
-  // The bit length of the larger magnitude equals that of the OR of both.
-  function automatic logic [4:0] bit_length(logic [24:0] value);
+  // The bit length of the larger magnitude equals that of the OR of both, and the shift is the
+  // length beyond 13 bits, so it is the bit length of the bits above 13.
+  function automatic logic [4:0] bit_length(logic [11:0] value);
     bit_length = 5'd0;
-    for (int index = 0; index < 25; index++) begin
+    for (int index = 0; index < 12; index++) begin
       if (value[index]) begin
         bit_length = 5'(index + 1);
       end
     end
   endfunction
 
-  assign magnitude_length = bit_length(magnitude_bits);
-  assign normalize_shift = (magnitude_length > 5'd13) ? magnitude_length - 5'd13 : 5'd0;
+  assign normalize_shift = bit_length(magnitude_bits);
   assign normalized_real = 16'(determinant_real >>> normalize_shift);
   assign normalized_imag = 16'(determinant_imag >>> normalize_shift);
   assign start_x = normalized_real[15] ? -normalized_real : normalized_real;
@@ -386,11 +397,10 @@ module pilot_correlator (
     .sine_value   (table_sine)
   );
 
+  // The rotation follows the block angle one step later and is read in steps 13 and 14.
   always_ff @(posedge sequence_clock) begin
-    if (run_step == 4'd12) begin
-      rotation_cosine <= table_cosine;
-      rotation_sine <= table_sine;
-    end
+    rotation_cosine <= table_cosine;
+    rotation_sine <= table_sine;
   end
 
   always_comb begin
@@ -441,9 +451,6 @@ module pilot_correlator (
     end
   end
 
-  assign update_row = run_good & (run_step == 4'd14 || run_step == 4'd15);
-  assign update_first = (run_step == 4'd15) ? 2'd2 : 2'd0;
-
   always_comb begin
     history_real[0] = window_full ? history_read_data[15:0] : 16'sd0;
     history_imag[0] = window_full ? history_read_data[31:16] : 16'sd0;
@@ -451,10 +458,11 @@ module pilot_correlator (
     history_imag[1] = window_full ? history_read_data[63:48] : 16'sd0;
   end
 
-  // The window registers load in steps 12, 14 and 15 of a judged block, on a
-  // clear and in reset.
-  assign window_load = !rst_n | clear_execute
-                     | (run_good & (run_step == 4'd12 || run_step == 4'd14 || run_step == 4'd15));
+  // Each half of the window sum has a gate of its own: components XX and XY load in step 14, YX
+  // and YY in step 15 of a judged block. The fill count and the previous angle load in steps 12
+  // and 15. All of them load on a clear and in reset.
+  assign window_clear_load = !rst_n | clear_execute;
+  assign window_load = window_clear_load | (run_good & (run_step == 4'd12 || run_step == 4'd15));
 
   clock_gate u_gate_window (
     .clock_in    (clk),
@@ -463,23 +471,53 @@ module pilot_correlator (
     .clock_out   (window_clock)
   );
 
+  clock_gate u_gate_window_low (
+    .clock_in    (clk),
+    .enable      (window_clear_load | (run_good & (run_step == 4'd14))),
+    .test_enable (test_enable),
+    .clock_out   (window_low_clock)
+  );
+
+  clock_gate u_gate_window_high (
+    .clock_in    (clk),
+    .enable      (window_clear_load | (run_good & (run_step == 4'd15))),
+    .test_enable (test_enable),
+    .clock_out   (window_high_clock)
+  );
+
+  always_ff @(posedge window_low_clock) begin
+    if (!rst_n || clear_execute) begin
+      window_real[0] <= '0;
+      window_imag[0] <= '0;
+      window_real[1] <= '0;
+      window_imag[1] <= '0;
+    end else begin
+      window_real[0] <= window_real[0] + 18'(rotated_real[0]) - 18'(history_real[0]);
+      window_imag[0] <= window_imag[0] + 18'(rotated_imag[0]) - 18'(history_imag[0]);
+      window_real[1] <= window_real[1] + 18'(rotated_real[1]) - 18'(history_real[1]);
+      window_imag[1] <= window_imag[1] + 18'(rotated_imag[1]) - 18'(history_imag[1]);
+    end
+  end
+
+  always_ff @(posedge window_high_clock) begin
+    if (!rst_n || clear_execute) begin
+      window_real[2] <= '0;
+      window_imag[2] <= '0;
+      window_real[3] <= '0;
+      window_imag[3] <= '0;
+    end else begin
+      window_real[2] <= window_real[2] + 18'(rotated_real[0]) - 18'(history_real[0]);
+      window_imag[2] <= window_imag[2] + 18'(rotated_imag[0]) - 18'(history_imag[0]);
+      window_real[3] <= window_real[3] + 18'(rotated_real[1]) - 18'(history_real[1]);
+      window_imag[3] <= window_imag[3] + 18'(rotated_imag[1]) - 18'(history_imag[1]);
+    end
+  end
+
   always_ff @(posedge window_clock) begin
     if (!rst_n || clear_execute) begin
-      for (int component = 0; component < 4; component++) begin
-        window_real[component] <= '0;
-        window_imag[component] <= '0;
-      end
       window_fill <= '0;
       previous_angle <= '0;
     end else begin
-      if (update_row) begin
-        for (int part = 0; part < 2; part++) begin
-          window_real[update_first + 2'(part)] <= window_real[update_first + 2'(part)]
-                                                + 18'(rotated_real[part]) - 18'(history_real[part]);
-          window_imag[update_first + 2'(part)] <= window_imag[update_first + 2'(part)]
-                                                + 18'(rotated_imag[part]) - 18'(history_imag[part]);
-        end
-      end
       if (run_good && run_step == 4'd15 && !window_full) begin
         window_fill <= window_fill + 6'd1;
       end
@@ -497,28 +535,35 @@ module pilot_correlator (
     end
   end
 
+  assign estimate_load = run_good & window_full & (run_step == 4'd12);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       est_out_valid <= 1'b0;
     end else begin
-      est_out_valid <= run_good & window_full & (run_step == 4'd12);
+      est_out_valid <= estimate_load;
     end
   end
 
   always_ff @(posedge window_clock) begin
     if (!rst_n) begin
       est_out_block <= '0;
-    end else if (run_good && window_full && run_step == 4'd12) begin
+    end else if (estimate_load) begin
       est_out_block <= ended_block;
     end
   end
 
-  always_ff @(posedge window_clock) begin
-    if (run_good && window_full && run_step == 4'd12) begin
-      est_out_data <= {mean_imag[3], mean_real[3], mean_imag[2], mean_real[2],
-                       mean_imag[1], mean_real[1], mean_imag[0], mean_real[0],
-                       block_angle};
-    end
+  clock_gate u_gate_output (
+    .clock_in    (clk),
+    .enable      (estimate_load),
+    .test_enable (test_enable),
+    .clock_out   (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    est_out_data <= {mean_imag[3], mean_real[3], mean_imag[2], mean_real[2],
+                     mean_imag[1], mean_real[1], mean_imag[0], mean_real[0],
+                     block_angle};
   end
 
 endmodule

@@ -19,6 +19,7 @@ module symbol_delay (
   logic [127:0] valid_line;      // bit i is i + 1 cycles behind the input register
   logic [127:0] pilot_line;
   logic [120:0] start_line;      // bit i is i + 7 cycles behind the input register
+  logic         line_full;       // every bit of the lines has been shifted since reset
 
   // BUFFER
   // The read runs two entries ahead of the write, so the data spends 126
@@ -51,22 +52,25 @@ module symbol_delay (
   // The strobe arrives with block cycle 6 in the input register, so it marks
   // the symbol that is six cycles further down the line.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid_line <= '0;
-      start_line <= '0;
-    end else begin
-      valid_line <= {valid_line[126:0], input_valid};
-      start_line <= {start_line[119:0], blk_strobe};
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    valid_line <= {valid_line[126:0], input_valid};
+    start_line <= {start_line[119:0], blk_strobe};
     pilot_line <= {pilot_line[126:0], input_pilot};
   end
 
-  assign upcoming_block_start = start_line[120];
-  assign upcoming_valid = valid_line[126];
-  assign delayed_valid = valid_line[127];
+  // The lines have no reset. The write address counts the cycles since reset, and an output bit is
+  // taken only once a bit shifted in after reset has reached it; until then it reads low, as a
+  // reset line would.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_full <= 1'b0;
+    end else if (write_address == 7'd127) begin
+      line_full <= 1'b1;
+    end
+  end
+
+  assign upcoming_block_start = start_line[120] & (line_full | write_address >= 7'd121);
+  assign upcoming_valid = valid_line[126] & (line_full | write_address == 7'd127);
+  assign delayed_valid = valid_line[127] & line_full;
   assign delayed_pilot = pilot_line[127];
 
 endmodule
