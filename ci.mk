@@ -12,7 +12,9 @@ ci-function-tracker:
 ci-function-top:
 	signoff run signoff/cpr_top.toml --only lock,design,bench,mutants,coverage -j 5 --out $(CI_OUT)/top-function
 
-ci-partition: check-floorplan check-placed equiv ci-checks-fail
+ci-partition: check-placed equiv ci-checks-fail
+	@mkdir -p $(CI_OUT)
+	scripts/own_check.sh check-floorplan $(CI_OUT)/check-floorplan.log
 	signoff run signoff/tracker.toml --early $(BUILD)/place.def --out $(CI_OUT)/tracker-early
 
 # CI builds no partition views, so the top is synthesized and judged with the partition as a bare

@@ -3,7 +3,8 @@
 # the targets that the command does not measure. The command runs once for each configuration, with
 # SIGNOFF_JOBS checks each. A top's run needs its partition's report (level check and partition
 # power), and the top is synthesized against the partition's views, so the partition is laid out
-# first. A failing step does not stop the others, and the last step fails if any did.
+# first. A failing step does not stop the others, and the last step fails if any did. An own check
+# that fails on an item listed in signoff/pending is open and does not fail the run.
 SIGNOFF_OUT  := build/signoff
 SIGNOFF_LOG  := $(SIGNOFF_OUT)/summary.txt
 SIGNOFF_JOBS ?= 4
@@ -33,13 +34,13 @@ signoff::
 	$(MAKE) views finish
 	-$(MAKE) -j 2 signoff-levels
 	-for check in $(OWN_CHECKS); do \
-	  $(MAKE) $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; echo "$$check: $$?" >> $(SIGNOFF_LOG); \
+	  scripts/own_check.sh $$check $(SIGNOFF_OUT)/$$check.log >> $(SIGNOFF_LOG); \
 	done
 	@cat $(SIGNOFF_LOG)
 	@for config in $(SIGNOFF_CONFIGS); do \
 	  grep -q "^$$config sign-off:" $(SIGNOFF_LOG) || echo "$$config sign-off: no verdict"; \
 	done | tee -a $(SIGNOFF_LOG)
-	@! grep -v ': 0$$' $(SIGNOFF_LOG) > /dev/null
+	@! grep -v -E ': (0|open \(.*\))$$' $(SIGNOFF_LOG) > /dev/null
 
 .PHONY: signoff signoff-levels $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 

@@ -4,10 +4,10 @@ set stage $::env(CHECK_STAGE)
 set root [file dirname [file dirname [file normalize [info script]]]]
 
 # TARGETS
-# The outline is release 1.0's, sized for 52% of its logic. Release 2.0's logic starts at 55.4% in it.
+# The outline is release 1.0's, sized for 52% of its logic, and every release starts at 52% in it.
 set target_outline {66.744 133.380}
-set target_utilization 0.554
-set utilization_tolerance 0.02
+set target_utilization 0.52
+set utilization_tolerance 0.005
 set target_aspect 2.0
 set aspect_tolerance 0.01
 set estimate_reach 29.0
@@ -75,7 +75,7 @@ if {abs([um [$die dx]] - [lindex $target_outline 0]) > 1e-3 || abs([um [$die dy]
 }
 puts [format "utilization %.3f, die %.2f x %.2f um" $utilization [um [$die dx]] [um [$die dy]]]
 if {$stage eq "floorplan" && abs($utilization - $target_utilization) > $utilization_tolerance} {
-  fail [format "utilization %.3f at the floorplan, planned %.2f" $utilization $target_utilization]
+  fail [format "utilization %.3f at the floorplan, planned %.3f +/- %.3f" $utilization $target_utilization $utilization_tolerance]
 }
 
 # MACROS
