@@ -209,6 +209,49 @@ clock-order-bad:
 
 .PHONY: clock-order clock-order-bad
 
+# BENCH BUS ORDER
+# The ahb run waits 60 ns after a write that ends at an hclk edge, so the STATUS read that follows starts
+# in the time step of an edge, where the language leaves open whether the bench thread or the clock goes
+# first. The four-state simulator wakes the thread first, because its delay began earlier. The master
+# then takes that edge as the end of the read's address phase, while the slave samples hsel ahead of the
+# master's nonblocking update, so the read never reaches the slave and returns 0 with OKAY. Verilator
+# applies the thread's update before the edge and passes. The bound module drives hclk itself, with
+# every edge ahead of such threads or behind them, and reports each address phase the slave missed.
+BUS_ORDER_DIR     := $(TEST_BUILD)/bus_order
+BUS_ORDER_SOURCES := $(TOP_SIM_RTL) $(TOP_SIM_MODELS) $(CLOCK_ORDER_BENCH) tests/xstate/bench_bus_order.sv
+BUS_ORDER_LINES   := '^(NOTE hclk|NOTE address phases lost in all|NOTE address phase lost at 671000|FAILED|BENCH)'
+BUS_ORDER_LOST    := 'NOTE address phase lost at 671000: hsel rose and fell'
+BUS_ORDER_READ    := 'FAILED \[673000\] ahb: read 0x008 = 00000000, expected 00000008 under mask 0000000f'
+
+# $(1) run, $(2) plusargs
+bus_order_files = mkdir -p $(BUS_ORDER_DIR)/$(1) && printf '%s\n' $(BUS_ORDER_SOURCES) > $(BUS_ORDER_DIR)/$(1)/files.f
+bus_order_run   = $(call sim_check,$(BUS_ORDER_DIR)/$(1),cpr_tb,+test=ahb $(2),$(KIT_CELL_MODELS))
+
+bus-order:
+	@$(call bus_order_files,first)
+	@$(call bus_order_run,first,+hclk_edge=first) || { tail -20 $(BUS_ORDER_DIR)/first/sim.log; exit 1; }
+	@grep -E $(BUS_ORDER_LINES) $(BUS_ORDER_DIR)/first/sim.log
+	@grep -q 'BENCH PASS' $(BUS_ORDER_DIR)/first/sim.log
+	@grep -q 'NOTE address phases lost in all: 0' $(BUS_ORDER_DIR)/first/sim.log
+
+# With every edge behind the bench threads, the STATUS read must come back empty. The plain run must lose
+# that one address phase and fail on that read alone.
+bus-order-bad:
+	@$(call bus_order_files,last)
+	! $(call bus_order_run,last,+hclk_edge=last)
+	@grep -E $(BUS_ORDER_LINES) $(BUS_ORDER_DIR)/last/sim.log
+	@grep -q $(BUS_ORDER_LOST) $(BUS_ORDER_DIR)/last/sim.log
+	@grep -q $(BUS_ORDER_READ) $(BUS_ORDER_DIR)/last/sim.log
+	@$(call bus_order_files,plain)
+	! $(call bus_order_run,plain)
+	@grep -E $(BUS_ORDER_LINES) $(BUS_ORDER_DIR)/plain/sim.log
+	@grep -q $(BUS_ORDER_LOST) $(BUS_ORDER_DIR)/plain/sim.log
+	@grep -q $(BUS_ORDER_READ) $(BUS_ORDER_DIR)/plain/sim.log
+	@grep -q 'NOTE address phases lost in all: 1' $(BUS_ORDER_DIR)/plain/sim.log
+	@grep -q 'ahb: 1 failed checks' $(BUS_ORDER_DIR)/plain/sim.log
+
+.PHONY: bus-order bus-order-bad
+
 # CLOCK GATE CELL
 # The kit's integrated clock gate is modelled with the sequential cells.
 GATE_CELL_MODELS := $(KIT_CELL_MODELS) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -278,18 +321,37 @@ release-match-bad:
 
 # POWER RATES
 # The testbench's workload run, with monitors bound to every clock gate and SRAM model, counts the
-# enables and clock edges over its steady-traffic window. The run's own verdict is reported and
-# does not decide, but a run that ends early, or finds no gate, fails.
+# enables and clock edges over its steady-traffic window. The bench's clock order is fixed as in
+# make clock-order, and the rates are taken only from a run that ends with BENCH PASS. A run that
+# ends early, fails, or finds no gate fails the target.
 POWER_DIR     := $(TEST_BUILD)/power_rates
 POWER_BENCH   := $(shell python3 -c 'import json; print(*json.load(open("designs/cpr_top.json"))["bench"]["files"])')
 POWER_SOURCES := $(TOP_SIM_RTL) $(POWER_BENCH) $(filter-out $(POWER_BENCH),$(TOP_SIM_MODELS)) \
-                 tests/power/power_rates_probe.sv
+                 tests/xstate/bench_clock_order.sv tests/power/power_rates_probe.sv
+POWER_SEED    := 1
+
+# $(1) clock that rises second
+power_rates_args = +test=workload +late_clock=$(1) +seed=$(POWER_SEED)
+
+# $(1) folder, $(2) clock that rises second
+define power_rates_run
+	@rm -f $(1)/rates.txt && mkdir -p $(1)
+	@printf '%s\n' $(POWER_SOURCES) > $(1)/files.f
+	@$(call sim_check,$(1),cpr_tb,$(call power_rates_args,$(2)),$(GATE_CELL_MODELS)); \
+	  echo "SIMULATOR EXIT $$?" >> $(1)/sim.log
+endef
 
 power-rates:
-	@mkdir -p $(POWER_DIR)
-	@printf '%s\n' $(POWER_SOURCES) > $(POWER_DIR)/files.f
-	@$(call sim_check,$(POWER_DIR),cpr_tb,+test=workload,$(GATE_CELL_MODELS)); \
-	  echo "SIMULATOR EXIT $$?" >> $(POWER_DIR)/sim.log
-	@$(PYTHON_EXE) tests/power/rates_table.py $(POWER_DIR)/sim.log $(POWER_DIR)/rates.txt
+	$(call power_rates_run,$(POWER_DIR),eq)
+	@$(PYTHON_EXE) tests/power/rates_table.py $(POWER_DIR)/sim.log $(POWER_DIR)/rates.txt \
+	  "$(call power_rates_args,eq)"
 
-.PHONY: power-rates
+# With the equalizer block first the workload fails, and no rates may come from it.
+power-rates-bad:
+	$(call power_rates_run,$(POWER_DIR)_bad,dm)
+	! $(PYTHON_EXE) tests/power/rates_table.py $(POWER_DIR)_bad/sim.log $(POWER_DIR)_bad/rates.txt \
+	  "$(call power_rates_args,dm)" > $(POWER_DIR)_bad/table.log 2>&1
+	@grep 'power rates FAILED: the run ends with BENCH FAIL' $(POWER_DIR)_bad/table.log
+	@test ! -e $(POWER_DIR)_bad/rates.txt
+
+.PHONY: power-rates power-rates-bad

@@ -18,9 +18,21 @@ def table(heading, rows):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: rates_table.py SIM_LOG RATES_TXT")
+    if len(sys.argv) != 4:
+        sys.exit("usage: rates_table.py SIM_LOG RATES_TXT PLUSARGS")
     log = open(sys.argv[1]).read()
+    plusargs = dict(word[1:].split("=", 1) for word in sys.argv[3].split())
+
+    # RUN
+    test = plusargs.get("test")
+    late = plusargs.get("late_clock")
+    seed = plusargs.get("seed")
+    if not test or late not in ("eq", "dm") or not seed:
+        sys.exit("power rates FAILED: the plusargs must name the test, the late clock and the seed")
+    early = "dm" if late == "eq" else "eq"
+    if not re.search(rf"^NOTE clk_to_{late} rises after the other bench clock", log, re.MULTILINE):
+        sys.exit(f"power rates FAILED: the run did not report clk_to_{late} rising second (see sim.log)")
+    run = f"bench test {test}, clk_to_{late} rising a zero delay after clk_to_{early}, bench seed {seed}"
 
     # RUN STATE
     window = re.search(r"^RATE window cycles (\d+)$", log, re.MULTILINE)
@@ -28,7 +40,9 @@ def main():
     verdict = re.search(r"^BENCH (PASS|FAIL)$", log, re.MULTILINE)
     if not window or not exit_code or not verdict:
         sys.exit("power rates FAILED: the workload run did not reach its end (see sim.log)")
-    if int(exit_code.group(1)) not in (0, 1):
+    if verdict.group(1) != "PASS":
+        sys.exit(f"power rates FAILED: the run ends with BENCH FAIL ({run}, see sim.log)")
+    if int(exit_code.group(1)) != 0:
         sys.exit(f"power rates FAILED: the simulator exited with {exit_code.group(1)}")
     window_cycles = int(window.group(1))
     if window_cycles == 0:
@@ -50,7 +64,7 @@ def main():
         sys.exit("power rates FAILED: no SRAM model reported")
 
     # TABLE
-    lines = [f"Workload window: {window_cycles} core cycles, bench {verdict.group(1)}", ""]
+    lines = [f"Run: {run}, BENCH PASS", f"Window: {window_cycles} core cycles of steady traffic", ""]
     if gates:
         lines += table(["clock gate", "cycles", "enable", "duty", "test_enable", "output edges", "output duty"],
                        sorted(gates))
@@ -65,7 +79,7 @@ def main():
 
     if not gates:
         sys.exit("power rates FAILED: no clock gate found")
-    print(f"power rates: {len(gates)} clock gates and {len(srams)} SRAMs")
+    print(f"power rates: {len(gates)} clock gates and {len(srams)} SRAMs, {run}")
 
 
 if __name__ == "__main__":
