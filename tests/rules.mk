@@ -257,28 +257,30 @@ bus-order-bad:
 GATE_CELL_MODELS := $(KIT_CELL_MODELS) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # RELEASE MATCH
-# The current RTL runs beside the ungated RTL of commit ec5d25e on the same random inputs, at the
-# top and at the partition, and every output is compared in every cycle. The reference comes from
-# git history, with every module and package of it renamed so that both copies compile together.
+# The current RTL runs beside the RTL of an earlier release on the same random inputs, at the top
+# and at the partition, and every output is compared in every cycle: release 2.0 (1f68c2b) and the
+# ungated RTL of release 1.1's function (ec5d25e). The reference comes from git history, with every
+# module and package of it renamed so that both copies compile together. scan_en stays low, because
+# since release 2.1 registers behind a clock gate load on every edge that it passes, and scan_en
+# opens every gate.
 RELEASE_MATCH_DIR     := $(TEST_BUILD)/release_match
 RELEASE_MATCH_BAD     := $(TEST_BUILD)/release_match_bad
-RELEASE_MATCH_COMMIT  := ec5d25e
 RELEASE_MATCH_SOURCES := $(TOP_SIM_RTL) $(TOP_SIM_MODELS) tb/cpr_stimulus_pkg.sv
 RELEASE_MATCH_LINES   := '^(NOTE|RELEASE MATCH)'
 RELEASE_MATCH_SEED    ?= 1
-RELEASE_MATCH_ARGS    ?=
+RELEASE_MATCH_ARGS    ?= +scan_en_off
 TOP_MATCH_CYCLES      := 600000
 TRACKER_MATCH_CYCLES  := 1200000
 
-# $(1) folder, $(2) damage script for the reference's correlator, if any. A damage script that
-# changes nothing fails here, so the bad case cannot pass on an intact reference.
+# $(1) folder, $(2) commit, $(3) damage script for the reference's correlator, if any. A damage
+# script that changes nothing fails here, so the bad case cannot pass on an intact reference.
 define release_match_reference
 	@rm -rf $(1)/reference && mkdir -p $(1)/reference
-	@git archive $(RELEASE_MATCH_COMMIT) rtl designs/cpr_top.json | tar -x -C $(1)/reference
-	$(if $(2),@sed -f $(2) $(1)/reference/rtl/pilot_correlator.sv > $(1)/damaged.sv)
-	$(if $(2),@! cmp -s $(1)/damaged.sv $(1)/reference/rtl/pilot_correlator.sv)
-	$(if $(2),@mv $(1)/damaged.sv $(1)/reference/rtl/pilot_correlator.sv)
-	@$(PYTHON_EXE) tests/release_match/prefix_modules.py $(1)/reference ungated_ $(1)/reference/ungated > $(1)/reference/files.f
+	@git archive $(2) rtl designs/cpr_top.json | tar -x -C $(1)/reference
+	$(if $(3),@sed -f $(3) $(1)/reference/rtl/pilot_correlator.sv > $(1)/damaged.sv)
+	$(if $(3),@! cmp -s $(1)/damaged.sv $(1)/reference/rtl/pilot_correlator.sv)
+	$(if $(3),@mv $(1)/damaged.sv $(1)/reference/rtl/pilot_correlator.sv)
+	@$(PYTHON_EXE) tests/release_match/prefix_modules.py $(1)/reference reference_ $(1)/reference/renamed > $(1)/reference/files.f
 endef
 
 # $(1) run folder, $(2) reference folder, $(3) bench top
@@ -290,18 +292,21 @@ endef
 # $(1) run folder, $(2) bench top, $(3) cycles
 release_match_run = $(call sim_check,$(1),$(2),+cycles=$(3) +seed=$(RELEASE_MATCH_SEED) $(RELEASE_MATCH_ARGS),$(GATE_CELL_MODELS))
 
-# $(1) run folder, $(2) bench top, $(3) cycles
+# $(1) reference folder, $(2) level, $(3) bench top, $(4) cycles
 define release_match_level
-	$(call release_match_files,$(1),$(RELEASE_MATCH_DIR),$(2))
-	@$(call release_match_run,$(1),$(2),$(3)) || { grep -E $(RELEASE_MATCH_LINES) $(1)/sim.log; tail -5 $(1)/sim.log; exit 1; }
-	@grep -q '^RELEASE MATCH PASS' $(1)/sim.log || { tail -20 $(1)/sim.log; exit 1; }
-	@grep -E $(RELEASE_MATCH_LINES) $(1)/sim.log | sed 's/^/$(notdir $(1)): /'
+	$(call release_match_files,$(1)/$(2),$(1),$(3))
+	@$(call release_match_run,$(1)/$(2),$(3),$(4)) || { grep -E $(RELEASE_MATCH_LINES) $(1)/$(2)/sim.log; tail -5 $(1)/$(2)/sim.log; exit 1; }
+	@grep -q '^RELEASE MATCH PASS' $(1)/$(2)/sim.log || { tail -20 $(1)/$(2)/sim.log; exit 1; }
+	@grep -E $(RELEASE_MATCH_LINES) $(1)/$(2)/sim.log | sed 's/^/$(notdir $(1)) $(2): /'
 endef
 
 release-match:
-	$(call release_match_reference,$(RELEASE_MATCH_DIR))
-	$(call release_match_level,$(RELEASE_MATCH_DIR)/top,release_match_tb,$(TOP_MATCH_CYCLES))
-	$(call release_match_level,$(RELEASE_MATCH_DIR)/tracker,tracker_match_tb,$(TRACKER_MATCH_CYCLES))
+	$(call release_match_reference,$(RELEASE_MATCH_DIR)/1f68c2b,1f68c2b)
+	$(call release_match_level,$(RELEASE_MATCH_DIR)/1f68c2b,top,release_match_tb,$(TOP_MATCH_CYCLES))
+	$(call release_match_level,$(RELEASE_MATCH_DIR)/1f68c2b,tracker,tracker_match_tb,$(TRACKER_MATCH_CYCLES))
+	$(call release_match_reference,$(RELEASE_MATCH_DIR)/ec5d25e,ec5d25e)
+	$(call release_match_level,$(RELEASE_MATCH_DIR)/ec5d25e,top,release_match_tb,$(TOP_MATCH_CYCLES))
+	$(call release_match_level,$(RELEASE_MATCH_DIR)/ec5d25e,tracker,tracker_match_tb,$(TRACKER_MATCH_CYCLES))
 
 # $(1) run folder, $(2) bench top, $(3) cycles
 define release_match_bad_level
@@ -313,7 +318,7 @@ endef
 # The damaged reference loads the correlator's determinant in the wrong cycles, which both levels
 # must report as a difference.
 release-match-bad:
-	$(call release_match_reference,$(RELEASE_MATCH_BAD),tests/cases/release_match_bad/damage.sed)
+	$(call release_match_reference,$(RELEASE_MATCH_BAD),ec5d25e,tests/cases/release_match_bad/damage.sed)
 	$(call release_match_bad_level,$(RELEASE_MATCH_BAD)/top,release_match_tb,$(TOP_MATCH_CYCLES))
 	$(call release_match_bad_level,$(RELEASE_MATCH_BAD)/tracker,tracker_match_tb,$(TRACKER_MATCH_CYCLES))
 

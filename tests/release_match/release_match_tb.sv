@@ -1,4 +1,4 @@
-// Runs the current top and the ungated top of commit ec5d25e side by side and compares every output.
+// Runs the current top and the top of an earlier release side by side and compares every output.
 `timescale 1ns/1ps
 
 module release_match_tb;
@@ -96,31 +96,31 @@ module release_match_tb;
 
   // UNGATED DESIGN
 
-  logic                   ungated_pll_lock;
-  logic                   ungated_clk_to_eq;
-  logic                   ungated_clk_to_dm;
-  logic                   ungated_core_ready;
-  logic [LANES-1:0]       ungated_sym_out_valid;
-  logic [64*LANES-1:0]    ungated_sym_out_data;
-  logic                   ungated_ahb_hreadyout;
-  logic                   ungated_ahb_hresp;
-  logic [31:0]            ungated_ahb_hrdata;
-  logic [SCAN_CHAINS-1:0] ungated_scan_out;
+  logic                   reference_pll_lock;
+  logic                   reference_clk_to_eq;
+  logic                   reference_clk_to_dm;
+  logic                   reference_core_ready;
+  logic [LANES-1:0]       reference_sym_out_valid;
+  logic [64*LANES-1:0]    reference_sym_out_data;
+  logic                   reference_ahb_hreadyout;
+  logic                   reference_ahb_hresp;
+  logic [31:0]            reference_ahb_hrdata;
+  logic [SCAN_CHAINS-1:0] reference_scan_out;
 
-  ungated_cpr_top ungated (
+  reference_cpr_top reference (
     .ref_clk       (ref_clk),
     .rst_n         (rst_n),
     .hclk          (hclk),
     .hresetn       (hresetn),
-    .pll_lock      (ungated_pll_lock),
-    .clk_to_eq     (ungated_clk_to_eq),
-    .clk_to_dm     (ungated_clk_to_dm),
-    .core_ready    (ungated_core_ready),
+    .pll_lock      (reference_pll_lock),
+    .clk_to_eq     (reference_clk_to_eq),
+    .clk_to_dm     (reference_clk_to_dm),
+    .core_ready    (reference_core_ready),
     .sym_in_valid  (sym_in_valid),
     .sym_in_pilot  (sym_in_pilot),
     .sym_in_data   (sym_in_data),
-    .sym_out_valid (ungated_sym_out_valid),
-    .sym_out_data  (ungated_sym_out_data),
+    .sym_out_valid (reference_sym_out_valid),
+    .sym_out_data  (reference_sym_out_data),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),
@@ -130,14 +130,14 @@ module release_match_tb;
     .ahb_hprot     (ahb_hprot),
     .ahb_hwdata    (ahb_hwdata),
     .ahb_hready    (ahb_hready),
-    .ahb_hreadyout (ungated_ahb_hreadyout),
-    .ahb_hresp     (ungated_ahb_hresp),
-    .ahb_hrdata    (ungated_ahb_hrdata),
+    .ahb_hreadyout (reference_ahb_hreadyout),
+    .ahb_hresp     (reference_ahb_hresp),
+    .ahb_hrdata    (reference_ahb_hrdata),
     .scan_clk      (scan_clk),
     .scan_mode     (1'b0),
     .scan_en       (scan_en),
     .scan_in       (scan_in),
-    .scan_out      (ungated_scan_out)
+    .scan_out      (reference_scan_out)
   );
 
   // Both slaves take the current design's ready, so that their inputs stay equal. A difference in
@@ -196,14 +196,14 @@ module release_match_tb;
   // COMPARISON
 
   task automatic mismatch(string port, logic [511:0] current, logic [511:0] reference);
-    $display("RELEASE MATCH FAILED at %0t ps (core cycle %0d, scan_en %b): port %s, rtl %0h, ungated %0h",
+    $display("RELEASE MATCH FAILED at %0t ps (core cycle %0d, scan_en %b): port %s, rtl %0h, reference %0h",
              $realtime, core_cycles, scan_en, port, current, reference);
     $error("release match: %s differs", port);
     $finish;
   endtask
 
   `define COMPARE(port) \
-    if (port !== ungated_``port) mismatch(`"port`", port, ungated_``port);
+    if (port !== reference_``port) mismatch(`"port`", port, reference_``port);
 
   always @(posedge rst_n) comparing = 1;
 

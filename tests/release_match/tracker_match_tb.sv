@@ -1,4 +1,4 @@
-// Runs the current partition and the ungated partition of commit ec5d25e side by side and compares every output.
+// Runs the current partition and the partition of an earlier release side by side and compares every output.
 `timescale 1ns/1ps
 
 module tracker_match_tb;
@@ -76,30 +76,30 @@ module tracker_match_tb;
 
   // UNGATED DESIGN
 
-  logic         ungated_sym_out_valid;
-  logic [63:0]  ungated_sym_out_data;
-  logic         ungated_est_out_valid;
-  logic [7:0]   ungated_est_out_block;
-  logic [127:0] ungated_est_out_data;
-  logic         ungated_status_valid;
-  logic         ungated_status_framing;
-  logic         ungated_status_hold;
-  logic         ungated_status_slip;
-  logic [3:0]   ungated_scan_out;
+  logic         reference_sym_out_valid;
+  logic [63:0]  reference_sym_out_data;
+  logic         reference_est_out_valid;
+  logic [7:0]   reference_est_out_block;
+  logic [127:0] reference_est_out_data;
+  logic         reference_status_valid;
+  logic         reference_status_framing;
+  logic         reference_status_hold;
+  logic         reference_status_slip;
+  logic [3:0]   reference_scan_out;
 
-  ungated_tracker ungated (
+  reference_tracker reference (
     .clk            (clk),
     .rst_n          (rst_n),
     .sym_in_valid   (sym_in_valid),
     .sym_in_pilot   (sym_in_pilot),
     .sym_in_data    (sym_in_data),
-    .sym_out_valid  (ungated_sym_out_valid),
-    .sym_out_data   (ungated_sym_out_data),
+    .sym_out_valid  (reference_sym_out_valid),
+    .sym_out_data   (reference_sym_out_data),
     .blk_strobe     (blk_strobe),
     .blk_index      (blk_index),
-    .est_out_valid  (ungated_est_out_valid),
-    .est_out_block  (ungated_est_out_block),
-    .est_out_data   (ungated_est_out_data),
+    .est_out_valid  (reference_est_out_valid),
+    .est_out_block  (reference_est_out_block),
+    .est_out_data   (reference_est_out_data),
     .est_in_valid   (est_in_valid),
     .est_in_block   (est_in_block),
     .est_in_data    (est_in_data),
@@ -108,13 +108,13 @@ module tracker_match_tb;
     .cfg_kp_shift   (cfg_kp_shift),
     .cfg_ki_shift   (cfg_ki_shift),
     .cfg_apply      (cfg_apply),
-    .status_valid   (ungated_status_valid),
-    .status_framing (ungated_status_framing),
-    .status_hold    (ungated_status_hold),
-    .status_slip    (ungated_status_slip),
+    .status_valid   (reference_status_valid),
+    .status_framing (reference_status_framing),
+    .status_hold    (reference_status_hold),
+    .status_slip    (reference_status_slip),
     .scan_en        (scan_en),
     .scan_in        (scan_in),
-    .scan_out       (ungated_scan_out)
+    .scan_out       (reference_scan_out)
   );
 
   // RUN STATE
@@ -166,14 +166,14 @@ module tracker_match_tb;
   // COMPARISON
 
   task automatic mismatch(string port, logic [127:0] current, logic [127:0] reference);
-    $display("RELEASE MATCH FAILED at %0t ps (partition cycle %0d, scan_en %b): port %s, rtl %0h, ungated %0h",
+    $display("RELEASE MATCH FAILED at %0t ps (partition cycle %0d, scan_en %b): port %s, rtl %0h, reference %0h",
              $realtime, cycles, scan_en, port, current, reference);
     $error("release match: %s differs", port);
     $finish;
   endtask
 
   `define COMPARE(port) \
-    if (port !== ungated_``port) mismatch(`"port`", port, ungated_``port);
+    if (port !== reference_``port) mismatch(`"port`", port, reference_``port);
 
   task automatic compare_outputs();
     `COMPARE(sym_out_valid)
