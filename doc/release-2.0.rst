@@ -90,7 +90,7 @@ release 2.0's from run signoff-clean-07 (commit ``1f68c2b``).
      - partition 0%, top 6.64%, subsystem 0.88%
    * - synthesized cells: partition, top
      - 29,704, 27,824
-     - 29,879, 27,884
+     - 29,879, 27,999
    * - cell area: partition, top
      - 4,642.5, 5,516.6 um2
      - 4,458.9, 5,493.4 um2
