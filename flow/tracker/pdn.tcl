@@ -11,6 +11,19 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# The M5 pitch does not divide the core width, so past the last pair each row's east end hangs on
+# its M1 and M2 rails, fed from the west only. Where that end is longer than a quarter pitch (the
+# worst reach of a point load between two pairs), one more pair stands 0.3 um inside the east edge,
+# as the first pair does at the west edge.
+set core_box [[ord::get_db_block] getCoreArea]
+set core_span [expr {[$core_box dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set strap_step [expr {0.12 + 0.072}]
+set last_pair [expr {0.3 + floor(($core_span - 0.3 - $strap_step) / 5.4) * 5.4}]
+set east_pair [expr {$core_span - 0.3 - $strap_step}]
+if {$east_pair - $last_pair > 5.4 / 4} {
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $east_pair -number_of_straps 1
+}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
