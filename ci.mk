@@ -24,7 +24,8 @@ ci-top-early:
 	signoff run signoff/cpr_top.toml --early build/cpr_top/synth/cpr_top.v --out $(CI_OUT)/top-early
 
 # Own checks of the RTL, each with its bad case.
-ci-own: latency xcheck latency-bad xcheck-bad vt-share-bad strobe-check strobe-check-bad release-match release-match-bad
+ci-own: latency xcheck latency-bad xcheck-bad vt-share-bad strobe-check strobe-check-bad release-match release-match-bad \
+        analysis-bad
 
 # PLACED DESIGN
 PLACED_CHECK := openroad -no_init -no_splash -exit scripts/check_placed.tcl

@@ -15,7 +15,8 @@ OWN_CHECKS = check-floorplan check-placed scan-shift top-scan-shift top-flat-tim
               top-clock-targets-tight latency-bad xcheck-bad vt-share-bad top-check-keepout top-check-keepout-bad \
               model-check model-check-bad strobe-check strobe-check-bad mutant-proof mutant-proof-bad \
               clock-order clock-order-bad bus-order bus-order-bad top-flat-timing-gate-stopped release-match release-match-bad \
-              power-rates power-rates-bad
+              power-rates power-rates-bad analysis-bad power-rates-gate-bad \
+              mutant-catch mutant-catch-bad
 
 # $(1) configuration
 signoff_level = -signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(1); \

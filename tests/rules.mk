@@ -131,13 +131,17 @@ strobe-check-bad: $(STROBE_DIR)/obj/bench
 
 .PHONY: strobe-check strobe-check-bad
 # MUTANT PROOF
-# Each job binds into the correlator a twin of one register as a survivor of the mutation test has it,
-# and k-induction from a reset in the first cycle proves that at run step 11, the one step that takes
-# far_branch into state, the twin reads as the original and gives the same far_branch. The jobs name
-# the sources by their path from the top folder, so they run from there.
+# Each job binds a twin of one register, as a survivor of the mutation test has it, beside the original,
+# and k-induction from a reset in the first cycle proves that the twin changes nothing that is read. The
+# correlator's twins read as the original at run step 11, the one step that takes far_branch into
+# state, and give the same far_branch. The refiner's twin gives the same phase accumulator in every
+# cycle. The jobs name the sources by their path from the top folder, so they run from there.
 #   cross_real_twin      cross_real[26] inverted at the register's Q
 #   previous_angle_twin  previous_angle loaded on the inverted condition behind the window gate,
 #                        with scan enable low
+#   pilot_check_twin     pilot_check[0] held through reset instead of cleared
+#   fusion_inner_twin    the east half's delta of lane 4 with bit 15 of its pivot difference read as
+#                        0 in the inner test against 3'b000, which matters only for a lane not counted
 MUTANT_DIR     := $(TEST_BUILD)/mutant_proof
 MUTANT_SECONDS := 600
 
@@ -164,18 +168,35 @@ define mutant_refuted
 @grep -q 'DONE (UNKNOWN, rc=4)' $(call mutant_log,$(1),bad)
 endef
 
+# The refiner's bad task asks for the twin's pilot correction itself, which differs three cycles
+# after a reset, so the base case must find it. The fusion's bad task asks for the twin's inner bit
+# itself, which differs for a present lane 4 with pivot difference bits 15 to 13 at 3'b100.
+# $(1) job
+define mutant_counterexample
+@$(call mutant_run,$(1),bad); test $$? -eq 2 || { tail -20 $(call mutant_log,$(1),bad); exit 1; }
+@grep -E 'summary: (engine_0|  failed|Elapsed clock)|DONE' $(call mutant_log,$(1),bad)
+@grep -q 'returned FAIL for basecase' $(call mutant_log,$(1),bad)
+@grep -q 'failed assertion .* at $(1).sv' $(call mutant_log,$(1),bad)
+@grep -q 'DONE (FAIL, rc=2)' $(call mutant_log,$(1),bad)
+endef
+
 mutant-proof:
 	@mkdir -p $(MUTANT_DIR)
 	$(call mutant_proved,cross_real_twin)
 	$(call mutant_proved,previous_angle_twin)
+	$(call mutant_proved,pilot_check_twin)
+	$(call mutant_proved,fusion_inner_twin)
 
 # The inverted Q of cross_real flips the twin in every cycle that it holds, so after step 4 its read
-# differs at even steps, and the bad task asks at step 10. The previous_angle twin loads at steps 14
-# and 15 where the original loads at step 12, so the two differ at step 13, where its bad task asks.
+# differs at even steps, and the bad task asks at step 10. The previous_angle twin loads at the end of
+# step 15 where the original loads at the end of step 12, so the two differ in steps 13 to 15, and its
+# bad task asks at step 13.
 mutant-proof-bad:
 	@mkdir -p $(MUTANT_DIR)
 	$(call mutant_refuted,cross_real_twin)
 	$(call mutant_refuted,previous_angle_twin)
+	$(call mutant_counterexample,pilot_check_twin)
+	$(call mutant_counterexample,fusion_inner_twin)
 
 .PHONY: mutant-proof mutant-proof-bad
 
@@ -324,11 +345,96 @@ release-match-bad:
 
 .PHONY: release-match release-match-bad
 
+# MUTANT CATCH
+# A survivor of the mutation test that changes an output gets a case folder: damage.sed puts the
+# mutant into a copy of rtl/ and must change exactly one file there, and bench.args names the
+# release match bench and its plusargs. The bench runs the current RTL against release 2.0 with those
+# plusargs, which must pass, and then the mutated copy against the current RTL, which must fail on a
+# port. The first run shows that the stimulus alone makes no difference.
+#   mutant_delay_address   reset value of the delay's write address 32, caught by lock losses of one
+#                          to three cycles and reads of the estimate flags after them
+#   mutant_refiner_enable  the refiner's enable pipeline without reset, caught by the same lock losses
+#   mutant_window_reset    reset dropped from the window gates' clear enable, caught at the partition
+#                          by a reset that no apply follows
+MUTANT_CATCH_DIR    := $(TEST_BUILD)/mutant_catch
+MUTANT_CATCH_CASES  := tests/cases/mutant_delay_address tests/cases/mutant_refiner_enable \
+                       tests/cases/mutant_window_reset
+MUTANT_CATCH_CYCLES := 300000
+MUTANT_CATCH_LINES  := '^(NOTE events|RELEASE MATCH)'
+
+# $(1) case folder
+mutant_catch_dir = $(MUTANT_CATCH_DIR)/$(notdir $(1))
+
+# $(1) run folder, $(2) bench top, $(3) plusargs
+mutant_catch_run = $(call sim_check,$(1),$(2),+cycles=$(MUTANT_CATCH_CYCLES) +seed=$(RELEASE_MATCH_SEED) \
+                     $(RELEASE_MATCH_ARGS) $(3),$(GATE_CELL_MODELS))
+
+# $(1) case folder
+define mutant_catch_case
+	@test -f $(1)/damage.sed && test -f $(1)/bench.args
+	@rm -rf $(call mutant_catch_dir,$(1)) && mkdir -p $(call mutant_catch_dir,$(1))/current $(call mutant_catch_dir,$(1))/mutant/rtl
+	@cp -r rtl designs $(call mutant_catch_dir,$(1))/current/
+	@$(PYTHON_EXE) tests/release_match/prefix_modules.py $(call mutant_catch_dir,$(1))/current reference_ \
+	  $(call mutant_catch_dir,$(1))/current/renamed > $(call mutant_catch_dir,$(1))/current/files.f
+	@for file in rtl/*.sv; do sed -f $(1)/damage.sed $$file > $(call mutant_catch_dir,$(1))/mutant/$$file || exit 1; done
+	@changed=$$(for file in rtl/*.sv; do cmp -s $$file $(call mutant_catch_dir,$(1))/mutant/$$file || echo $$file; done); \
+	  test $$(echo $$changed | wc -w) -eq 1 || { echo "MUTANT CATCH FAILED: $(1)/damage.sed changes '$$changed'"; exit 1; }; \
+	  echo "$(notdir $(1)): mutant in $$changed"
+	@read bench args < $(1)/bench.args; \
+	  mkdir -p $(call mutant_catch_dir,$(1))/real; \
+	  { printf '%s\n' $(RELEASE_MATCH_SOURCES); cat $(MUTANT_CATCH_DIR)/1f68c2b/reference/files.f; \
+	    echo tests/release_match/$$bench.sv; } > $(call mutant_catch_dir,$(1))/real/files.f; \
+	  $(call mutant_catch_run,$(call mutant_catch_dir,$(1))/real,$$bench,$$args) \
+	    || { grep -E $(MUTANT_CATCH_LINES) $(call mutant_catch_dir,$(1))/real/sim.log; tail -5 $(call mutant_catch_dir,$(1))/real/sim.log; exit 1; }
+	@grep -q '^RELEASE MATCH PASS' $(call mutant_catch_dir,$(1))/real/sim.log
+	@grep -E $(MUTANT_CATCH_LINES) $(call mutant_catch_dir,$(1))/real/sim.log | sed 's/^/$(notdir $(1)) real RTL: /'
+	@read bench args < $(1)/bench.args; \
+	  { printf '%s\n' $(patsubst rtl/%,$(call mutant_catch_dir,$(1))/mutant/rtl/%,$(TOP_SIM_RTL)) $(TOP_SIM_MODELS) \
+	      tb/cpr_stimulus_pkg.sv; cat $(call mutant_catch_dir,$(1))/current/files.f; \
+	    echo tests/release_match/$$bench.sv; } > $(call mutant_catch_dir,$(1))/mutant/files.f; \
+	  $(call mutant_catch_run,$(call mutant_catch_dir,$(1))/mutant,$$bench,$$args); \
+	  grep -q '^RELEASE MATCH FAILED at .* port ' $(call mutant_catch_dir,$(1))/mutant/sim.log \
+	    || { echo "MUTANT CATCH FAILED: $(notdir $(1)) survives $$bench $$args"; tail -5 $(call mutant_catch_dir,$(1))/mutant/sim.log; exit 1; }
+	@grep -E '^RELEASE MATCH FAILED at .* port ' $(call mutant_catch_dir,$(1))/mutant/sim.log | sed 's/^/$(notdir $(1)) mutant: /'
+endef
+
+mutant-catch:
+	@status=0; for case in $(MUTANT_CATCH_CASES); do \
+	  $(MAKE) -s --no-print-directory mutant-catch-case MUTANT_CASE=$$case || status=1; \
+	done; exit $$status
+
+# One case alone, as make mutant-catch-case MUTANT_CASE=FOLDER
+mutant-catch-case:
+	$(call release_match_reference,$(MUTANT_CATCH_DIR)/1f68c2b,1f68c2b)
+	$(call mutant_catch_case,$(MUTANT_CASE))
+
+# The fusion's inner test with bit 15 of lane 4's pivot difference stuck at 0 is proved equivalent
+# (make mutant-proof), so the bench must pass on it and the catch must fail. A sed script that matches
+# no line must fail before any run.
+MUTANT_CATCH_BAD := $(TEST_BUILD)/mutant_catch_bad
+
+mutant-catch-bad:
+	@mkdir -p $(MUTANT_CATCH_BAD)/cases/no_change
+	@echo 's/^no such line$$/x/' > $(MUTANT_CATCH_BAD)/cases/no_change/damage.sed
+	@echo 'release_match_tb' > $(MUTANT_CATCH_BAD)/cases/no_change/bench.args
+	! $(MAKE) -s mutant-catch-case MUTANT_CASE=$(MUTANT_CATCH_BAD)/cases/no_change MUTANT_CATCH_DIR=$(MUTANT_CATCH_BAD) \
+	  > $(MUTANT_CATCH_BAD)/no_change.log 2>&1
+	@grep "MUTANT CATCH FAILED: $(MUTANT_CATCH_BAD)/cases/no_change/damage.sed changes ''" $(MUTANT_CATCH_BAD)/no_change.log
+	! $(MAKE) -s mutant-catch-case MUTANT_CASE=tests/cases/mutant_fusion_inner MUTANT_CATCH_DIR=$(MUTANT_CATCH_BAD) \
+	  > $(MUTANT_CATCH_BAD)/fusion_inner.log 2>&1
+	@grep -E 'mutant in|real RTL' $(MUTANT_CATCH_BAD)/fusion_inner.log
+	@grep 'MUTANT CATCH FAILED: mutant_fusion_inner survives' $(MUTANT_CATCH_BAD)/fusion_inner.log
+	@grep -q '^RELEASE MATCH PASS' $(MUTANT_CATCH_BAD)/mutant_fusion_inner/mutant/sim.log
+
+.PHONY: mutant-catch mutant-catch-case mutant-catch-bad
+
 # POWER RATES
 # The testbench's workload run, with monitors bound to every clock gate and SRAM model, counts the
 # enables and clock edges over its steady-traffic window. The bench's clock order is fixed as in
 # make clock-order, and the rates are taken only from a run that ends with BENCH PASS. A run that
-# ends early, fails, or finds no gate fails the target.
+# ends early, fails, or finds no gate fails the target, and so does a gate whose output edges differ
+# from the cycles with its enable or test_enable high. The monitor sits on the clock_gate wrapper,
+# so it sees the cell's GCLK but the wrapper's enables, ahead of the cell's ENA and SE pins.
 POWER_DIR     := $(TEST_BUILD)/power_rates
 POWER_BENCH   := $(shell python3 -c 'import json; print(*json.load(open("designs/cpr_top.json"))["bench"]["files"])')
 POWER_SOURCES := $(TOP_SIM_RTL) $(POWER_BENCH) $(filter-out $(POWER_BENCH),$(TOP_SIM_MODELS)) \
@@ -338,10 +444,10 @@ POWER_SEED    := 1
 # $(1) clock that rises second
 power_rates_args = +test=workload +late_clock=$(1) +seed=$(POWER_SEED)
 
-# $(1) folder, $(2) clock that rises second
+# $(1) folder, $(2) clock that rises second, $(3) more sources, if any
 define power_rates_run
 	@rm -f $(1)/rates.txt && mkdir -p $(1)
-	@printf '%s\n' $(POWER_SOURCES) > $(1)/files.f
+	@printf '%s\n' $(POWER_SOURCES) $(3) > $(1)/files.f
 	@$(call sim_check,$(1),cpr_tb,$(call power_rates_args,$(2)),$(GATE_CELL_MODELS)); \
 	  echo "SIMULATOR EXIT $$?" >> $(1)/sim.log
 endef
@@ -359,4 +465,28 @@ power-rates-bad:
 	@grep 'power rates FAILED: the run ends with BENCH FAIL' $(POWER_DIR)_bad/table.log
 	@test ! -e $(POWER_DIR)_bad/rates.txt
 
-.PHONY: power-rates power-rates-bad
+# SE forced high on the cell of lane 0's sequence gate opens it in every cycle. The workload still
+# passes, because every register behind that gate that is read loads in a step where the gate is
+# open anyway, and only the count of output edges can show it.
+power-rates-gate-bad:
+	$(call power_rates_run,$(POWER_DIR)_gate_bad,eq,tests/cases/gate_open_bad/force_gate_open.sv)
+	@grep -q '^BENCH PASS' $(POWER_DIR)_gate_bad/sim.log
+	! $(PYTHON_EXE) tests/power/rates_table.py $(POWER_DIR)_gate_bad/sim.log $(POWER_DIR)_gate_bad/rates.txt \
+	  "$(call power_rates_args,eq)" > $(POWER_DIR)_gate_bad/table.log 2>&1
+	@cat $(POWER_DIR)_gate_bad/table.log
+	@grep -q '^cpr_tb.dut.u_tracker_0.u_correlator.u_gate_sequence passed ' $(POWER_DIR)_gate_bad/table.log
+	@grep -q 'power rates FAILED: 1 of [0-9]* clock gates' $(POWER_DIR)_gate_bad/table.log
+	@test ! -e $(POWER_DIR)_gate_bad/rates.txt
+
+.PHONY: power-rates power-rates-bad power-rates-gate-bad
+
+# ANALYSIS SCRIPTS
+# The area breakdown and the drop map must stop on an input they cannot read in full.
+analysis-bad:
+	@mkdir -p $(TEST_BUILD)
+	! $(PYTHON_EXE) scripts/area_breakdown.py tests/cases/area_bad/tracker.v > $(TEST_BUILD)/area-bad.log 2>&1
+	@grep 'AREA FAIL' $(TEST_BUILD)/area-bad.log
+	! $(PYTHON_EXE) scripts/ir_map.py tests/cases/ir_map_bad/VSS.voltage.csv --net VSS > $(TEST_BUILD)/ir-map-bad.log 2>&1
+	@grep 'IR MAP FAIL' $(TEST_BUILD)/ir-map-bad.log
+
+.PHONY: analysis-bad

@@ -67,11 +67,12 @@ module previous_angle_twin #(
       assert (block_cycle > 6'd56 || 7'(block_cycle) < 7'd41 + 7'(run_step));
     end
 
-    // The original loads at step 12 and the twin at steps 14 and 15, both from the same block_angle.
+    // The original loads at step 12 and the twin at step 15, both from the same block_angle. The
+    // window gate passes no edge at step 14, where only the low half of the window sum loads.
     if (started && run_good && run_step >= 4'd13) begin
       assert (previous_angle == block_angle);
     end
-    if (started && !(run_good && (run_step == 4'd13 || run_step == 4'd14))) begin
+    if (started && !(run_good && run_step >= 4'd13)) begin
       assert (twin_register == previous_angle);
     end
   end

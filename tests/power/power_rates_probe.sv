@@ -26,6 +26,7 @@ module clock_gate_rates (
   longint cycles = 0;
   longint enable_high = 0;
   longint test_high = 0;
+  longint open_cycles = 0;
   longint output_edges = 0;
 
   always @(posedge clock_in) begin
@@ -33,6 +34,7 @@ module clock_gate_rates (
       cycles++;
       if (enable === 1'b1) enable_high++;
       if (test_enable === 1'b1) test_high++;
+      if (enable === 1'b1 || test_enable === 1'b1) open_cycles++;
     end
   end
 
@@ -41,8 +43,9 @@ module clock_gate_rates (
   end
 
   final begin
-    $display("RATE gate %s cycles %0d enable %0d test_enable %0d output_edges %0d",
-             power_rates_pkg::bound_to($sformatf("%m")), cycles, enable_high, test_high, output_edges);
+    $display("RATE gate %s cycles %0d enable %0d test_enable %0d open %0d output_edges %0d",
+             power_rates_pkg::bound_to($sformatf("%m")), cycles, enable_high, test_high, open_cycles,
+             output_edges);
   end
 
 endmodule

@@ -50,10 +50,15 @@ def main():
 
     # GATES AND SRAMS
     gates = []
-    for match in re.finditer(r"^RATE gate (\S+) cycles (\d+) enable (\d+) test_enable (\d+) output_edges (\d+)$",
-                             log, re.MULTILINE):
-        name, cycles, enable, test, edges = match.group(1), *map(int, match.groups()[1:])
+    leaks = []
+    for match in re.finditer(r"^RATE gate (\S+) cycles (\d+) enable (\d+) test_enable (\d+) open (\d+) "
+                             r"output_edges (\d+)$", log, re.MULTILINE):
+        name, cycles, enable, test, opened, edges = match.group(1), *map(int, match.groups()[1:])
         gates.append([name, cycles, enable, duty(enable, cycles), test, edges, duty(edges, cycles)])
+        if edges != opened:
+            leaks.append(f"{name} passed {edges} edges in {opened} cycles with enable or test_enable high")
+    if len(gates) != len(re.findall(r"^RATE gate ", log, re.MULTILINE)):
+        sys.exit("power rates FAILED: a RATE gate line of sim.log did not parse")
     srams = []
     for match in re.finditer(r"^RATE sram (\S+) cycles (\d+) read (\d+) write (\d+) "
                              r"read_clock_edges (\d+) write_clock_edges (\d+)$", log, re.MULTILINE):
@@ -62,6 +67,12 @@ def main():
                       read_edges, write_edges])
     if not srams:
         sys.exit("power rates FAILED: no SRAM model reported")
+
+    # A gate that passes edges without either enable costs power that no functional test needs to see.
+    if leaks:
+        print("\n".join(leaks))
+        sys.exit(f"power rates FAILED: {len(leaks)} of {len(gates)} clock gates pass another number of edges "
+                 "than their enables opened")
 
     # TABLE
     lines = [f"Run: {run}, BENCH PASS", f"Window: {window_cycles} core cycles of steady traffic", ""]

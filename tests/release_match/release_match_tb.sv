@@ -14,6 +14,7 @@ module release_match_tb;
   localparam logic [11:0] LANE_ENABLE_ADDRESS = 12'h040;
   localparam logic [11:0] LOOP_GAIN_ADDRESS   = 12'h044;
   localparam logic [11:0] WINDOW_ADDRESS      = 12'h048;
+  localparam logic [11:0] ESTIMATE_ADDRESS    = 12'h054;
 
   // Asynchronous inputs change 0.15 ns past a half nanosecond, where no clock edge or sample can
   // fall, so both designs see every change in the same order against their clocks.
@@ -149,6 +150,8 @@ module release_match_tb;
   longint target_cycles = 120000;
   int unsigned seed = 1;
   bit scan_en_off = 0;
+  bit short_lock_drops = 0;
+  bit flag_polls = 0;
   cpr_random random;
   cpr_channel channel;
 
@@ -177,6 +180,8 @@ module release_match_tb;
     void'($value$plusargs("cycles=%d", target_cycles));
     void'($value$plusargs("seed=%d", seed));
     scan_en_off = $test$plusargs("scan_en_off");
+    short_lock_drops = $test$plusargs("short_lock_drops");
+    flag_polls = $test$plusargs("flag_polls");
     random = new(seed);
     channel = new(seed + 1);
   end
@@ -445,6 +450,27 @@ module release_match_tb;
     requests.push_back(write);
   endtask
 
+  task automatic request_read(logic [11:0] address);
+    transfer_t read;
+    read.selected = 1;
+    read.write = 0;
+    read.address = address;
+    read.data = '0;
+    read.size = 3'd2;
+    requests.push_back(read);
+  endtask
+
+  // The estimate flags are read every 20 ns for 600 ns after a reset, so that a hold event in the
+  // first blocks after it is seen before a later event or a clear can hide it.
+  task automatic poll_flags();
+    if (flag_polls) begin
+      repeat (30) begin
+        request_read(ESTIMATE_ADDRESS);
+        #20;
+      end
+    end
+  endtask
+
   // EVENTS
 
   task automatic async_wait(int nanoseconds);
@@ -479,6 +505,7 @@ module release_match_tb;
         rst_n_pulses++;
         async_wait(between(8, 60));
         rst_n = 1;
+        poll_flags();
       end else if (kind < 34) begin
         @(negedge hclk);
         hresetn = 0;
@@ -491,11 +518,23 @@ module release_match_tb;
         if (chance(2)) request_write(PLL_SETTING_ADDRESS, 32'h0_0A41);
         request_write(PLL_CONTROL_ADDRESS, 32'h0);
         hold_pulses++;
+      end else if (kind < 54 && short_lock_drops) begin
+        // A drop that ends before the next ref_clk edge leaves the model's lock count alone, so
+        // lock returns at once and the core domain gets a reset of one to three cycles.
+        @(posedge ref_clk);
+        @(negedge hclk);
+        #(ASYNC_SKEW);
+        pll_model_pkg::drop_lock = 1;
+        lock_drops++;
+        #(between(1, 3));
+        pll_model_pkg::drop_lock = 0;
+        poll_flags();
       end else if (kind < 54) begin
         pll_model_pkg::drop_lock = 1;
         lock_drops++;
         async_wait(between(5, 200));
         pll_model_pkg::drop_lock = 0;
+        poll_flags();
       end else if (kind < 74 && !scan_en_off) begin
         scan_en = 1;
         scan_en_pulses++;
