@@ -131,13 +131,24 @@ strobe-check-bad: $(STROBE_DIR)/obj/bench
 
 .PHONY: strobe-check strobe-check-bad
 # MUTANT PROOF
-# Each job binds into the correlator a twin of one register as a survivor of the mutation test has it,
-# and k-induction from a reset in the first cycle proves that at run step 11, the one step that takes
-# far_branch into state, the twin reads as the original and gives the same far_branch. The jobs name
-# the sources by their path from the top folder, so they run from there.
+# Each job binds into its module a twin of one register as a survivor of the mutation test has it, and
+# k-induction from a reset in the first cycle proves that the twin and the original agree where it
+# matters. The jobs name the sources by their path from the top folder, so they run from there.
 #   cross_real_twin      cross_real[26] inverted at the register's Q
 #   previous_angle_twin  previous_angle loaded on the inverted condition behind the window gate,
 #                        with scan enable low
+#   delay_reset_twin     the delay line's write_address reset to 32 instead of 0
+# The two correlator jobs compare the twin and far_branch at run step 11, the one step that takes
+# far_branch into state.
+#
+# The delay job gives the twin a buffer of its own, and both buffers are the macro's behavioural model
+# with any content at power-up. For any inputs and resets, delayed_data of the twin equals the
+# original's in every cycle with delayed_valid high, and in every cycle once each of the 128 words has
+# been written after the first reset. upcoming_block_start, upcoming_valid, delayed_valid and
+# delayed_pilot lie outside the write address's fan-out, which the job's script checks, so they are
+# equal in every cycle. In the partition delayed_data feeds only the corrector, whose products reach
+# the refiner's output register, and that register loads zero unless symbol_enable, and so
+# delayed_valid, was high for the same symbol. The words that differ are never seen at an output.
 MUTANT_DIR     := $(TEST_BUILD)/mutant_proof
 MUTANT_SECONDS := 600
 
@@ -152,8 +163,8 @@ define mutant_proved
 @grep -q 'DONE (PASS, rc=0)' $(call mutant_log,$(1),proof)
 endef
 
-# Every bad task asks a question that lies over 60 cycles after reset, beyond the base case, so the
-# job must end UNKNOWN with the induction's counterexample on the job's own twin.
+# The correlator jobs' bad tasks ask a question that lies over 60 cycles after reset, beyond the base
+# case, so the job must end UNKNOWN with the induction's counterexample on the job's own twin.
 # $(1) job
 define mutant_refuted
 @$(call mutant_run,$(1),bad); test $$? -eq 4 || { tail -20 $(call mutant_log,$(1),bad); exit 1; }
@@ -164,10 +175,22 @@ define mutant_refuted
 @grep -q 'DONE (UNKNOWN, rc=4)' $(call mutant_log,$(1),bad)
 endef
 
+# The delay job's bad task asks for equal data in every cycle, which fails in the base case on a word
+# that neither buffer has written since reset.
+# $(1) job
+define mutant_shown
+@$(call mutant_run,$(1),bad); test $$? -eq 2 || { tail -20 $(call mutant_log,$(1),bad); exit 1; }
+@grep -E 'summary: (engine_0|  failed|Elapsed clock)|DONE' $(call mutant_log,$(1),bad)
+@grep -q 'returned FAIL for basecase' $(call mutant_log,$(1),bad)
+@grep -q 'failed assertion .* at $(1).sv' $(call mutant_log,$(1),bad)
+@grep -q 'DONE (FAIL, rc=2)' $(call mutant_log,$(1),bad)
+endef
+
 mutant-proof:
 	@mkdir -p $(MUTANT_DIR)
 	$(call mutant_proved,cross_real_twin)
 	$(call mutant_proved,previous_angle_twin)
+	$(call mutant_proved,delay_reset_twin)
 
 # The inverted Q of cross_real flips the twin in every cycle that it holds, so after step 4 its read
 # differs at even steps, and the bad task asks at step 10. The previous_angle twin loads at steps 14
@@ -176,6 +199,7 @@ mutant-proof-bad:
 	@mkdir -p $(MUTANT_DIR)
 	$(call mutant_refuted,cross_real_twin)
 	$(call mutant_refuted,previous_angle_twin)
+	$(call mutant_shown,delay_reset_twin)
 
 .PHONY: mutant-proof mutant-proof-bad
 
