@@ -156,8 +156,8 @@ define mutant_proved
 @grep -q 'DONE (PASS, rc=0)' $(call mutant_log,$(1),proof)
 endef
 
-# Every bad task asks a question that lies over 60 cycles after reset, beyond the base case, so the
-# job must end UNKNOWN with the induction's counterexample on the job's own twin.
+# The correlator jobs' bad tasks ask a question that lies over 60 cycles after reset, beyond the base
+# case, so the job must end UNKNOWN with the induction's counterexample on the job's own twin.
 # $(1) job
 define mutant_refuted
 @$(call mutant_run,$(1),bad); test $$? -eq 4 || { tail -20 $(call mutant_log,$(1),bad); exit 1; }
