@@ -97,6 +97,10 @@ module pilot_correlator (
 
   logic signed [17:0] window_real [4];
   logic signed [17:0] window_imag [4];
+  logic signed [17:0] window_row_x_real [2];   // components XX and XY
+  logic signed [17:0] window_row_x_imag [2];
+  logic signed [17:0] window_row_y_real [2];   // components YX and YY
+  logic signed [17:0] window_row_y_imag [2];
   logic        [5:0]  window_fill;
   logic        [5:0]  window_length;
   logic               window_full;
@@ -486,30 +490,35 @@ module pilot_correlator (
   );
 
   always_ff @(posedge window_low_clock) begin
-    if (!rst_n || clear_execute) begin
-      window_real[0] <= '0;
-      window_imag[0] <= '0;
-      window_real[1] <= '0;
-      window_imag[1] <= '0;
-    end else begin
-      window_real[0] <= window_real[0] + 18'(rotated_real[0]) - 18'(history_real[0]);
-      window_imag[0] <= window_imag[0] + 18'(rotated_imag[0]) - 18'(history_imag[0]);
-      window_real[1] <= window_real[1] + 18'(rotated_real[1]) - 18'(history_real[1]);
-      window_imag[1] <= window_imag[1] + 18'(rotated_imag[1]) - 18'(history_imag[1]);
+    for (int part = 0; part < 2; part++) begin
+      if (!rst_n || clear_execute) begin
+        window_row_x_real[part] <= '0;
+        window_row_x_imag[part] <= '0;
+      end else begin
+        window_row_x_real[part] <= window_row_x_real[part] + 18'(rotated_real[part]) - 18'(history_real[part]);
+        window_row_x_imag[part] <= window_row_x_imag[part] + 18'(rotated_imag[part]) - 18'(history_imag[part]);
+      end
     end
   end
 
   always_ff @(posedge window_high_clock) begin
-    if (!rst_n || clear_execute) begin
-      window_real[2] <= '0;
-      window_imag[2] <= '0;
-      window_real[3] <= '0;
-      window_imag[3] <= '0;
-    end else begin
-      window_real[2] <= window_real[2] + 18'(rotated_real[0]) - 18'(history_real[0]);
-      window_imag[2] <= window_imag[2] + 18'(rotated_imag[0]) - 18'(history_imag[0]);
-      window_real[3] <= window_real[3] + 18'(rotated_real[1]) - 18'(history_real[1]);
-      window_imag[3] <= window_imag[3] + 18'(rotated_imag[1]) - 18'(history_imag[1]);
+    for (int part = 0; part < 2; part++) begin
+      if (!rst_n || clear_execute) begin
+        window_row_y_real[part] <= '0;
+        window_row_y_imag[part] <= '0;
+      end else begin
+        window_row_y_real[part] <= window_row_y_real[part] + 18'(rotated_real[part]) - 18'(history_real[part]);
+        window_row_y_imag[part] <= window_row_y_imag[part] + 18'(rotated_imag[part]) - 18'(history_imag[part]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int part = 0; part < 2; part++) begin
+      window_real[part] = window_row_x_real[part];
+      window_imag[part] = window_row_x_imag[part];
+      window_real[2 + part] = window_row_y_real[part];
+      window_imag[2 + part] = window_row_y_imag[part];
     end
   end
 

@@ -23,7 +23,7 @@ set clock_skew_limit 30
 set clock_tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_slew_aim 50
 set sram_gate_cell ICGx4_ASAP7_75t_L
-set hold_margin 10                  ;# flat timing reads hold inside a block a few ps worse
+set hold_margin 16                  ;# sign-off reads input hold up to 7 ps worse, flat timing a few ps
 
 # ROUTING
 set signal_layers M2-M6
