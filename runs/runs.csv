@@ -46,3 +46,7 @@ signoff-clean-06,tracker,route,0.028,0.000,0.010,,0,4451.2,32597,2026-12-25 0037
 signoff-clean-06,cpr_top,eco,0.022,0.000,0.005,,0,5843.3,43635,2026-12-25 003771a
 signoff-clean-07,tracker,route,0.024,0.000,0.010,,0,4458.9,32713,2026-12-25 1f68c2b
 signoff-clean-07,cpr_top,eco,0.034,0.000,0.008,,0,5493.4,39945,2026-12-25 1f68c2b
+area-02,tracker,route,0.020,0.000,0.008,,0,4122.1,29859,2026-12-25 8c086be
+area-02,tracker,route,0.018,0.000,0.008,,0,4123.4,29872,2026-12-25 d0a1d20
+signoff-clean-08,tracker,route,0.023,0.000,0.012,,0,4142.9,30156,2026-12-25 6365f2c
+signoff-clean-08,cpr_top,eco,0.048,0.000,0.011,,0,5600.3,40951,2026-12-25 6365f2c
