@@ -78,9 +78,9 @@ straps a net over the PLL. The PLL draws 6 mW, as its Liberty states.
 Sign-off adds the 6 mW of the limits to it, so the AVDD drop is judged at
 12 mW.
 
-On the workload, at the typical corner, the subsystem draws 164.84 mW in
-release 2.0, of which each partition draws 18.7 mW (run signoff-clean-07).
-Release 1.0 drew 222.8 mW and release 1.1 231.9 mW. The SRAMs' share rests
+On the workload, at the typical corner, the subsystem draws 159.69 mW in
+release 2.1, of which each partition draws 18.0 mW (run signoff-clean-08).
+Release 1.0 drew 222.8 mW, release 1.1 231.9 mW and release 2.0 164.84 mW. The SRAMs' share rests
 on their typical-only views, and the figure counts the PLL at 12 mW.
 
 Clocks
@@ -98,7 +98,9 @@ Their trees are given 150 to 200 ps from the PLL's output pin at SS, and
 and SRAMs see ``clk_core`` 352.5 to 438.7 ps after the same pin (run
 signoff-clean-01). In release 1.1 the figures are 170.7 to 195.8 ps and
 361.9 to 475.8 ps (run signoff-clean-05), in release 2.0 159.8 to 183.0 ps
-and 388.9 to 484.0 ps, clock gates included (run signoff-clean-07). The subsystem's Liberty model
+and 388.9 to 484.0 ps, clock gates included (run signoff-clean-07), and in
+release 2.1 159.3 to 182.5 ps and 390.3 to 492.2 ps (run
+signoff-clean-08). The subsystem's Liberty model
 holds no arc to these outputs, because the core clock starts inside it, so
 the chip takes these latencies from here.
 
@@ -265,6 +267,29 @@ both levels (``doc/release-2.0.rst``). For the chip:
   supply network sees at the macro's edge.
 - ``clk_to_eq`` and ``clk_to_dm`` lie at 159.8 to 183.0 ps, inside the
   window of 150 to 200 ps.
+
+Changes in release 2.1
+----------------------
+
+Release 2.1 brings the partition's logic back to 52% of its outline
+(``doc/release-2.1.rst``). For the chip:
+
+- The outline, pins, pin order and layers of both levels are release
+  2.0's, as are the PLL keep-out and the bump pattern. The top's LEF
+  abstract is byte for byte release 2.0's. The partition starts at 51.9% of
+  its core.
+- The partition's grid has one more M5 strap pair at its east core edge,
+  under the M6 straps that are its supply pins; the supply pins are
+  unchanged.
+- Every view is new and must be taken as a set from ``make handoff`` (run
+  release-2.1).
+- The register map, reset order, ``core_ready``, the latencies and every
+  output in every cycle are release 2.0's with ``scan_en`` low. With
+  ``scan_en`` high the gates are open and some registers behind them load
+  on every edge, so, as before, ``scan_en`` must be held low in function.
+- Power on the workload falls from 164.84 to 159.69 mW at TT.
+- ``clk_to_eq`` and ``clk_to_dm`` lie at 159.3 to 182.5 ps, inside the window of
+  150 to 200 ps.
 
 Estimates
 ---------
