@@ -1,6 +1,6 @@
 # CLOCKS
 create_clock -name clk_core -period 1000 [get_ports clk]
-set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -setup 40 [get_clocks clk_core]                 ;# 30 ps margin and 10 ps PLL period jitter
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # MODE
