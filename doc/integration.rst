@@ -134,7 +134,11 @@ Resets are applied in this order:
    ``scan_mode`` has fallen), and locks.
 3. The core domain leaves reset once the PLL has locked, applies the
    register file by itself and raises ``core_ready``.
-4. Software programs the register file and writes ``CONTROL.apply``.
+4. Software programs the register file, waits until ``STATUS.apply_busy``
+   reads 0, and writes ``CONTROL.apply``. The automatic apply of step 3
+   keeps ``apply_busy`` high until a few ``hclk`` cycles after
+   ``core_ready`` rises, and a write of ``CONTROL.apply`` while it is high
+   gets ERROR.
 
 The equalizer must keep ``sym_in_valid`` low while ``core_ready`` is low.
 After ``core_ready`` rises, the first valid run starts at block cycle 0 of a
@@ -142,8 +146,11 @@ new grid, in the same cycle on every enabled lane. A loss of lock resets
 the core domain, which applies again by itself, and the lanes restart the
 same way once ``core_ready`` is high again. ``core_ready`` is registered
 on the core clock and holds its last value while ``PLL_CONTROL.hold`` stops
-that clock. Software therefore stops the lanes before it sets ``hold``, and
-``STATUS.core_in_reset`` shows the state meanwhile.
+that clock. Software therefore stops the lanes before it sets ``hold`` and
+waits for the output to drain, which takes 132 core cycles after the last
+valid input. ``STATUS.core_in_reset`` shows the state meanwhile. After
+``hold`` is cleared, the lanes start again only once
+``STATUS.core_in_reset`` reads 0 and ``core_ready`` is high.
 
 Partition budgets
 -----------------

@@ -40,8 +40,10 @@ Clocks and resets
    * - ``core_ready``
      - out
      - High while the core domain is out of reset and the automatic apply
-       after that reset has completed. Registered on the core clock, so it
-       keeps its last value while ``PLL_CONTROL.hold`` stops that clock.
+       after that reset has completed. ``rst_n`` forces it low at once,
+       without a core clock edge, because the core clock stops while
+       ``rst_n`` is low. Otherwise it is registered on the core clock, so
+       it keeps its last value while ``PLL_CONTROL.hold`` stops that clock.
 
 The core clock ``clk_core`` is the PLL output. It runs at 1.0 GHz once the
 PLL has locked.
@@ -123,7 +125,9 @@ The input is sampled on every rising edge of ``clk_core``. The output of a
 symbol pair appears exactly 132 cycles after the edge that sampled it, with
 no backpressure. ``sym_out_valid`` is low where ``sym_in_valid`` was low, and
 also until the lane has received two fused estimates after a reset, a gap or
-an enable (see the plan, section Interpolation).
+an enable (see the plan, section Interpolation). While ``core_ready`` is low
+after ``rst_n``, ``sym_out_valid`` and ``sym_out_data`` are undefined, so the
+demapper takes symbols only while ``core_ready`` is high.
 
 Framing rules
 ~~~~~~~~~~~~~
@@ -253,7 +257,10 @@ All registers are 32 bits. Unlisted bits read 0 and ignore writes.
      - RO / W1C
      - 0
      - [0] apply busy. [1] clear busy. [2] PLL locked. [3] core in reset.
-       [4] core ready. [8] lock lost (sticky, write 1 to clear)
+       [4] core ready. [8] lock lost (sticky, write 1 to clear), set when
+       ``pll_lock`` falls while the PLL is released from reset. A fall
+       caused by ``PLL_CONTROL.hold``, ``scan_mode`` or ``rst_n`` does not
+       set it.
    * - 0x00C
      - ``PLL_SETTING``
      - RW
@@ -324,7 +331,11 @@ Requests that meet:
 - After every core-domain reset the core requests an automatic apply, which
   reloads the shadows from the holding registers. If a software apply is
   busy at that time, it serves both. ``core_ready`` rises when the automatic
-  apply has loaded the shadows.
+  apply has loaded the shadows. The automatic apply shows in
+  ``STATUS.apply_busy`` as a software apply does, and a write of 1 to
+  ``CONTROL.apply`` while it runs gets ERROR. ``apply_busy`` falls a few
+  ``hclk`` cycles after ``core_ready`` rises, so software waits for it to
+  read 0 before its first apply.
 - ``CONTROL.clear`` runs its own handshake. A write of 1 while
   ``STATUS.clear_busy`` is high gets ERROR. A write with both bits set
   starts both, or gets ERROR if either is busy.
