@@ -317,7 +317,8 @@ file. Writing them changes nothing in the core. Writing 1 to
 ``hclk`` and raises a request to the core domain. The core takes the
 request at the next block start, or at once while the block timer is
 stopped, loads its shadows from the holding registers in one cycle, and
-acknowledges. The partitions load their settings on the same block start.
+acknowledges. The partitions load their settings with that block start's
+strobe, which reaches them three core cycles later.
 ``STATUS.apply_busy`` is high from the write until the acknowledge has
 returned and been removed.
 
