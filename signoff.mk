@@ -13,6 +13,7 @@ SIGNOFF_CONFIGS := tracker cpr_top
 OWN_CHECKS = check-floorplan check-placed scan-shift top-scan-shift top-flat-timing top-clock-targets latency xcheck vt-share \
               check-floorplan-bad check-placed-bad scan-shift-bad top-scan-shift-bad top-flat-timing-without-spef \
               top-clock-targets-tight latency-bad xcheck-bad vt-share-bad top-check-keepout top-check-keepout-bad \
+              top-check-channels top-check-channels-bad \
               model-check model-check-bad strobe-check strobe-check-bad mutant-proof mutant-proof-bad \
               clock-order clock-order-bad bus-order bus-order-bad top-flat-timing-gate-stopped release-match release-match-bad \
               power-rates power-rates-bad analysis-bad power-rates-gate-bad \

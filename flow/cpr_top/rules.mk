@@ -24,7 +24,7 @@ TOP_ENV = CPR_TOP_RESULTS=$(TOP_BUILD) CPR_TOP_NETLIST=$(TOP_BUILD)/synth/cpr_to
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-finish top-views top-picture \
         top-final-picture top-early top-signoff top-spef top-flat-timing top-clock-targets top-flat-timing-without-spef \
         top-flat-timing-gate-stopped \
-        top-clock-targets-tight top-check-keepout top-check-keepout-bad
+        top-clock-targets-tight top-check-keepout top-check-keepout-bad top-check-channels top-check-channels-bad
 
 # SYNTHESIS
 $(TOP_BUILD)/synth.stamp: .FORCE
@@ -218,6 +218,21 @@ top-flat-timing-gate-stopped: top-spef
 
 top-clock-targets-tight: top-spef
 	! ( $(call flat_check,FLAT_SDC=$(TOP_FUNC_SDC) FLAT_CORNERS=slow CLOCK_INSERTION_LIMIT_PS=300,scripts/clock_targets.tcl,clock_targets_tight) )
+
+# CHANNELS
+# Plain channels are at most 12 um wide: those between the partitions and the one between the PLL halo and the
+# partitions above it. The bad case widens the channel between partitions 0 and 1, which the check must name.
+CHANNEL_CHECK := openroad -no_init -no_splash -exit scripts/check_channels.tcl
+
+top-check-channels: $(TOP_BUILD)/final.gds
+	CHECK_DEF=$(TOP_BUILD)/final.def TRACKER_LEF=$(TRACKER_LEF) $(CHANNEL_CHECK) > $(TOP_LOGS)/channels.log; status=$$?; \
+	  grep -E '^(channels|FAIL)' $(TOP_LOGS)/channels.log; exit $$status
+
+top-check-channels-bad: $(TOP_BUILD)/final.gds
+	$(PYTHON_EXE) tests/cases/channels_bad/damage.py $(TOP_BUILD)/final.def $(TOP_BUILD)/channels_bad.def
+	! CHECK_DEF=$(TOP_BUILD)/channels_bad.def TRACKER_LEF=$(TRACKER_LEF) $(CHANNEL_CHECK) > $(TOP_LOGS)/channels_bad.log
+	@grep -E '^(channels|FAIL)' $(TOP_LOGS)/channels_bad.log
+	@grep -q '^FAIL: partition_channel u_tracker_0 to u_tracker_1 is 13\.0[0-9] um' $(TOP_LOGS)/channels_bad.log
 
 # PLL KEEP-OUT
 KEEPOUT_CHECK := openroad -no_init -no_splash -exit scripts/check_keepout.tcl
