@@ -62,8 +62,10 @@ What each reset does
        handshakes, PLL control and PLL, core domain, lock-loss flag
      - nothing
    * - ``hresetn`` low
-     - AHB-Lite address and data phase state. A transfer in its data phase is
-       dropped and the slave returns to idle with ``ahb_hreadyout`` high.
+     - AHB-Lite address and data phase state. A transfer still in its data
+       phase at an edge that samples ``hresetn`` low is dropped and changes
+       nothing, also a write in its wait state or the cycle after it. The
+       slave returns to idle with ``ahb_hreadyout`` high.
      - Register file, holding registers, handshakes, PLL control, core
        domain. An apply in progress completes.
    * - PLL loss of lock

@@ -130,7 +130,9 @@ module ahb_registers (
     end
   end
 
-  assign commit = phase_active & phase_write & regs_reset_n & ~(phase_wait & value_error);
+  // A checked write acts at the end of its closing cycle, when it completes, so hresetn sampled low
+  // in its wait cycle or its closing cycle drops it. The master holds hwdata through the wait state.
+  assign commit = hresetn & regs_reset_n & phase_write & ((phase_active & ~phase_wait) | phase_finish);
   assign check_failed = phase_active & phase_wait & regs_reset_n & value_error;
 
   // EARLY ERROR AND CHECK
@@ -139,7 +141,7 @@ module ahb_registers (
   logic early_error;
   logic needs_check;
 
-  assign control_in_flight = phase_active & phase_write & (phase_word == WORD_CONTROL);
+  assign control_in_flight = (phase_active | phase_finish) & phase_write & (phase_word == WORD_CONTROL);
   assign hold_next = (commit & (phase_word == WORD_PLL_CONTROL)) ? hwdata[0] : pll_hold;
 
   assign early_error = ~size_ok
