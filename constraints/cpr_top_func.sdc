@@ -88,8 +88,9 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 
 # ASYNCHRONOUS PINS
-# rst_n asserts at once and is released through a synchronizer in each domain. The PLL lock is synchronized in both
-# domains and leaves on pll_lock without a register. The PLL settings and its reset are held still while it runs. Each
+# rst_n resets the core domain and the PLL at once and is released through a synchronizer in each domain. The hclk
+# registers sample it through a synchronizer in both directions. The PLL lock is synchronized in both domains and
+# leaves on pll_lock without a register. The PLL settings and its reset are held still while it runs. Each
 # of these only needs its wires kept short.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_pins u_pll/lock]

@@ -82,10 +82,13 @@ after ``rst_n`` has risen and been synchronized, after ``PLL_CONTROL.hold``
 was cleared and after ``scan_mode`` has fallen, whichever is last, so its
 settings are stable for at least 32 ns before the release.
 
+The register file and the ``hclk`` side of the handshakes take ``rst_n``
+through a two-flop synchronizer in both directions, so the bus outputs
+change only at ``hclk`` edges. The core domain takes it asynchronously.
 The minimum lengths cover every clock, pipeline and handshake that a reset
-must clear. ``rst_n`` reaches every synchronizer asynchronously, so any pulse
-of 8 ns asserts the whole subsystem. ``hresetn`` is sampled, so it needs two
-``hclk`` edges.
+must clear. An 8 ns pulse of ``rst_n`` spans four ``hclk`` edges and
+asserts the whole subsystem while ``hclk`` runs. ``hresetn`` is sampled,
+so it needs two ``hclk`` edges.
 
 Symbol lanes
 ------------
@@ -222,13 +225,23 @@ high. A transfer gets ERROR when:
 - the address is not in the register map;
 - a write goes to a read-only register, or writes a value that the register
   refuses (see below);
-- the register file is in reset, meaning ``rst_n`` is low or its synchronized
-  release has not yet reached the ``hclk`` domain. This also covers a
-  transfer whose data phase the reset interrupts, which then ends with ERROR;
+- the register file is in reset (see below);
 - the register is in the core domain (``FLAGS_*``) and the core domain is in
   reset.
 
 A write that gets ERROR changes nothing. Reads have no side effects.
+
+The register file enters and leaves reset at ``hclk`` edges. Let E1 be the
+first edge that samples ``rst_n`` low, which is the first or the second
+edge after it falls, and R1 the first edge that samples it high again.
+
+- A transfer that completes at E2 or earlier ends as usual, and a write then
+  takes effect before the reset clears it.
+- A transfer still in its data phase after E2 ends with ERROR, and its first
+  ERROR cycle is the one that starts at E2. This covers a write in its wait
+  state.
+- A transfer whose address phase ends at E3 or later, up to R2, gets ERROR.
+  The first transfer taken again is one whose address phase ends at R3.
 
 Register map
 ~~~~~~~~~~~~

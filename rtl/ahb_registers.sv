@@ -119,7 +119,8 @@ module ahb_registers (
 
   // A reset of the register file during the data phase turns that cycle
   // into the first ERROR cycle, so the transfer never completes with OKAY
-  // against a register file in reset.
+  // against a register file in reset. regs_reset_n reaches hreadyout and
+  // hresp without a register, so it must change on bus clock edges only.
   assign reset_hit = (phase_active | phase_finish) & ~regs_reset_n;
 
   always_comb begin

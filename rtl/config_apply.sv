@@ -45,6 +45,8 @@ module config_apply (
   logic ready;
 
   // BUS SIDE SYNCHRONIZERS
+  // These reset with the register file on bus clock edges rather than from rst_n at once, because
+  // their outputs reach the bus response and the read data.
   logic ack_synced;
   logic reload_synced;
   logic active_synced;
@@ -52,28 +54,28 @@ module config_apply (
 
   bit_sync u_ack_sync (
     .clock  (bus_clock),
-    .reset_n(rst_n),
+    .reset_n(regs_reset_n),
     .d      (apply_ack),
     .q      (ack_synced)
   );
 
   bit_sync u_reload_sync (
     .clock  (bus_clock),
-    .reset_n(rst_n),
+    .reset_n(regs_reset_n),
     .d      (reload_pending),
     .q      (reload_synced)
   );
 
   bit_sync u_active_sync (
     .clock  (bus_clock),
-    .reset_n(rst_n),
+    .reset_n(regs_reset_n),
     .d      (core_reset_n),
     .q      (active_synced)
   );
 
   bit_sync u_ready_sync (
     .clock  (bus_clock),
-    .reset_n(rst_n),
+    .reset_n(regs_reset_n),
     .d      (ready),
     .q      (ready_synced)
   );

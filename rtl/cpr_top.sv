@@ -79,10 +79,13 @@ module cpr_top (
   logic       core_reset_n;
   logic [7:0] partition_reset_n;
 
-  reset_sync u_bus_reset_sync (
-    .clock        (bus_clock),
-    .async_reset_n(rst_n),
-    .sync_reset_n (regs_reset_n)
+  // This synchronizer has no reset, so the register file's reset also asserts on a bus clock edge.
+  // It reaches the AHB-Lite response and read data, which must move with hclk alone.
+  bit_sync u_bus_reset_sync (
+    .clock  (bus_clock),
+    .reset_n(1'b1),
+    .d      (rst_n),
+    .q      (regs_reset_n)
   );
 
   core_reset u_core_reset (

@@ -29,7 +29,7 @@ module pll_control (
 
   bit_sync u_lock_sync (
     .clock  (clock),
-    .reset_n(rst_n),
+    .reset_n(regs_reset_n),
     .d      (lock),
     .q      (lock_synced)
   );

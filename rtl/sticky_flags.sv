@@ -31,7 +31,7 @@ module sticky_flags (
 
   bit_sync u_ack_sync (
     .clock  (bus_clock),
-    .reset_n(rst_n),
+    .reset_n(regs_reset_n),
     .d      (clear_ack),
     .q      (ack_synced)
   );
@@ -105,12 +105,13 @@ module sticky_flags (
   end
 
   // FLAG SYNCHRONIZERS
+  // Like the acknowledge synchronizer, these reset on bus clock edges because the bus reads them.
   logic [31:0] flags_synced;
 
   for (genvar i = 0; i < 32; i++) begin : g_flag_sync
     bit_sync u_sync (
       .clock  (bus_clock),
-      .reset_n(rst_n),
+      .reset_n(regs_reset_n),
       .d      (flags[i]),
       .q      (flags_synced[i])
     );
