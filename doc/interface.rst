@@ -77,18 +77,26 @@ The core domain is reset while ``rst_n`` is low or the PLL is not locked.
 The condition is synchronized to ``clk_core`` and reaches the partitions
 through three pipeline registers as a synchronous reset. Because ``clk_core``
 stops while the PLL is held in reset, the core domain leaves reset only after
-the PLL has locked. The PLL itself is released from reset 16 ``hclk`` cycles
-after ``rst_n`` has risen and been synchronized, after ``PLL_CONTROL.hold``
-was cleared and after ``scan_mode`` has fallen, whichever is last, so its
-settings are stable for at least 32 ns before the release.
+the PLL has locked.
+
+The PLL is released from reset by a count of 16 ``hclk`` cycles. The count
+starts again while ``rst_n`` is low or the register file is in reset, while
+``PLL_CONTROL.hold`` is set, at every ``PLL_SETTING`` write and while
+``scan_mode`` is high. ``rst_n`` and ``scan_mode`` put the PLL into reset at
+once, without an ``hclk`` edge, and their release passes a two-flop
+synchronizer. The PLL therefore leaves reset on the 18th ``hclk`` edge,
+counting from the first edge that samples ``rst_n`` high and ``scan_mode``
+low, or on the 16th edge after the write that clears ``hold``, whichever is
+later. Its settings are stable for at least 32 ns before the release, and
+no state left by a scan shift can release it earlier.
 
 The register file and the ``hclk`` side of the handshakes take ``rst_n``
 through a two-flop synchronizer in both directions, so the bus outputs
-change only at ``hclk`` edges. The core domain takes it asynchronously.
-The minimum lengths cover every clock, pipeline and handshake that a reset
-must clear. An 8 ns pulse of ``rst_n`` spans four ``hclk`` edges and
-asserts the whole subsystem while ``hclk`` runs. ``hresetn`` is sampled,
-so it needs two ``hclk`` edges.
+change only at ``hclk`` edges. The core domain and the PLL take it
+asynchronously. The minimum lengths cover every clock, pipeline and
+handshake that a reset must clear. An 8 ns pulse of ``rst_n`` spans four
+``hclk`` edges and asserts the whole subsystem while ``hclk`` runs.
+``hresetn`` is sampled, so it needs two ``hclk`` edges.
 
 Symbol lanes
 ------------

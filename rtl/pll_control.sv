@@ -13,18 +13,20 @@ module pll_control (
   output logic lock_lost
 );
 
-  logic       scan_synced;
+  logic       release_enable;
+  logic       restart;
   logic [3:0] count;
   logic       released;
   logic       running;
   logic       lock_previous;
 
   // SYNCHRONIZERS
-  bit_sync u_scan_sync (
-    .clock  (clock),
-    .reset_n(rst_n),
-    .d      (scan_mode),
-    .q      (scan_synced)
+  // scan_mode resets the release state without a clock edge, because scan_clk may stand still while
+  // it is high. Its fall is then synchronized like the release of rst_n.
+  reset_sync u_release_sync (
+    .clock        (clock),
+    .async_reset_n(rst_n & ~scan_mode),
+    .sync_reset_n (release_enable)
   );
 
   bit_sync u_lock_sync (
@@ -35,20 +37,27 @@ module pll_control (
   );
 
   // RELEASE COUNT
+  assign restart = ~release_enable | ~regs_reset_n | hold | setting_write;
+
   always_ff @(posedge clock) begin
-    if (!regs_reset_n || hold || setting_write || scan_synced) begin
+    if (restart) begin
       count <= 4'd0;
-      released <= 1'b0;
-    end else begin
-      if (count != 4'd15) begin
-        count <= count + 4'd1;
-      end
-      released <= (count == 4'd15);
+    end else if (count != 4'd15) begin
+      count <= count + 4'd1;
     end
   end
 
-  // The raw scan_mode keeps the PLL in reset during shift, whatever the
-  // scan flops of this block hold.
+  // The reset is held while scan_mode is high, and a flop with an asynchronous reset has no scan twin
+  // in the kit, so no shift can leave this flop set.
+  always_ff @(posedge clock or negedge release_enable) begin
+    if (!release_enable) begin
+      released <= 1'b0;
+    end else begin
+      released <= ~restart & (count == 4'd15);
+    end
+  end
+
+  // The raw scan_mode holds the PLL in reset from the moment it rises.
   assign running = released & ~scan_mode;
   assign pll_reset_n = running;
 
