@@ -23,7 +23,7 @@ if {[info exists ::env(MACRO_LIBS)]} {
 
 # CELL CHOICE
 # DFFHQx4 has no scan twin, and scan flops, clock gates and latches are placed by the flow, not here.
-# DFFASRHQN stays free for the synchronizers, the only flops with an asynchronous reset.
+# DFFASRHQN stays free for the flops with an asynchronous reset, the synchronizers and the PLL release flop.
 set_dont_use {
   *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
   DFFHQx4_* DFFLQ* DHL* DLL*
