@@ -88,7 +88,7 @@ module estimate_interpolator (
   // LATE ESTIMATES
   // The segment of block k starts when block k - 1 cycle 32 reaches the
   // delay output, 96 cycles after block k - 1 ended. The estimate of a block
-  // that ends more than 72 cycles after its predecessor misses that start.
+  // that ends 72 cycles or more after its predecessor misses that start.
   // It is dropped, so it cannot stand in for the estimate of the next block.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -96,7 +96,7 @@ module estimate_interpolator (
       estimate_late <= 1'b0;
     end else if (block_ended) begin
       end_spacing <= 7'd1;
-      estimate_late <= (end_spacing > 7'd72);
+      estimate_late <= (end_spacing >= 7'd72);
     end else if (end_spacing != 7'd0 && end_spacing != 7'd127) begin
       end_spacing <= end_spacing + 7'd1;
     end
@@ -145,13 +145,13 @@ module estimate_interpolator (
     pending_phase <= received_data[15:0];
   end
 
+  // An estimate that loads on the edge of its segment start has missed that segment, and the
+  // clear wins so that it cannot serve the next one.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || segment_start) begin
       pending_fresh <= 1'b0;
     end else if (pending_load) begin
       pending_fresh <= 1'b1;
-    end else if (segment_start) begin
-      pending_fresh <= 1'b0;
     end
   end
 
