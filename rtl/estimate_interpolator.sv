@@ -10,6 +10,7 @@ module estimate_interpolator (
   input  logic                                 upcoming_block_start,
   input  logic                                 upcoming_valid,
   input  logic                                 delayed_valid,
+  input  logic                                 lane_enable_rise,   // cfg_enable loads 1 over 0
   input  logic                                 test_enable,
   output logic [7:0][cpr_pkg::COEFF_WIDTH-1:0] coefficients,    // for the symbol at the delay output
   output logic [15:0]                          pilot_phase,
@@ -146,9 +147,9 @@ module estimate_interpolator (
   end
 
   // An estimate that loads on the edge of its segment start has missed that segment, and the
-  // clear wins so that it cannot serve the next one.
+  // clear wins so that it cannot serve the next one. An enable drops an estimate loaded before it.
   always_ff @(posedge clk) begin
-    if (!rst_n || segment_start) begin
+    if (!rst_n || segment_start || lane_enable_rise) begin
       pending_fresh <= 1'b0;
     end else if (pending_load) begin
       pending_fresh <= 1'b1;
@@ -158,9 +159,11 @@ module estimate_interpolator (
   // ESTIMATE COUNT
   // Estimates are counted as they enter the interpolation, and the count
   // belongs to the symbol at the delay output. Output valid therefore starts
-  // with the first segment whose both ends are real estimates.
+  // with the first segment whose both ends are real estimates. An enable
+  // restarts the count, while a disable leaves it, so a disabled lane with
+  // traffic stays valid on its last estimate.
   always_ff @(posedge clk) begin
-    if (!rst_n || !upcoming_valid) begin
+    if (!rst_n || !upcoming_valid || lane_enable_rise) begin
       estimate_count <= '0;
     end else if (segment_start && pending_fresh && estimate_count != 2'd2) begin
       estimate_count <= estimate_count + 2'd1;

@@ -46,6 +46,7 @@ module tracker (
   logic [3:0]                           kp_shift;
   logic [3:0]                           ki_shift;
   logic                                 window_clear;
+  logic                                 lane_enable_rise;
 
   logic [7:0]                           ended_block;
   logic                                 block_ended;
@@ -81,6 +82,7 @@ module tracker (
   // Reset values follow the register file, which the automatic apply after
   // every core reset loads again before output valid can rise.
   assign window_clear = cfg_apply & ((cfg_window != window_log2) | !cfg_enable);
+  assign lane_enable_rise = cfg_apply & cfg_enable & !lane_enable;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -144,6 +146,7 @@ module tracker (
     .upcoming_block_start (upcoming_block_start),
     .upcoming_valid       (upcoming_valid),
     .delayed_valid        (delayed_valid),
+    .lane_enable_rise     (lane_enable_rise),
     .test_enable          (scan_en),
     .coefficients         (coefficients),
     .pilot_phase          (pilot_phase),
