@@ -57,14 +57,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=gaps",
+      "+test=gaps,enable_restart",
       "+test=framing",
-      "+test=violation",
+      "+test=violation,late_estimate",
       "+test=window",
       "+test=slip",
-      "+test=ahb",
+      "+test=ahb,write_cut,reset_response",
       "+test=lock",
-      "+test=resets",
+      "+test=resets,pll_scan",
       "+test=idle",
       "+test=drift",
       "+test=phase_step"

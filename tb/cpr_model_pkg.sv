@@ -264,8 +264,10 @@ package cpr_model_pkg;
   localparam int ESTIMATE_ARRIVAL = 18;    // est_in register, after block cycle 63
   localparam int ESTIMATE_LOAD = 7;        // inverse, from est_in to the pending estimate
   localparam int SEGMENT_LEAD = 5;         // segment start, before its symbol's output register
+  localparam int COUNT_LEAD = 4;           // estimate count, before its symbol's output register
   localparam int CUT_NOTICE = 7;           // end of a cut block, after the new block cycle 0
-  localparam int LATE_SPACING = 72;        // block ends further apart drop the estimate
+  localparam int LATE_SPACING = 72;        // block ends this far apart or more drop the estimate
+  localparam int ENABLE_LOAD = 7;          // first cycle with cfg_enable loaded, after the timer's block start
   localparam int LAST_CUT_CYCLE = 57;      // a later restart leaves the block whole
 
   // REFERENCE MODEL
@@ -354,6 +356,7 @@ package cpr_model_pkg;
     int previous_phase [LANES];
     int current_phase [LANES];
     int real_count [LANES];
+    longint enabled_from [LANES];    // cycle from which an enable clears the count, -1 for none
 
     // Refiner
     int integral [LANES];
@@ -421,6 +424,7 @@ package cpr_model_pkg;
         previous_phase[i] = 0;
         current_phase[i] = 0;
         real_count[i] = 0;
+        enabled_from[i] = -1;
         integral[i] = 0;
         accumulator[i] = 0;
         for (int t = 0; t < 32; t++) accumulator_history[i][t] = 0;
@@ -462,6 +466,7 @@ package cpr_model_pkg;
     function void load_lane_config(cpr_config_t config_value, bit after_block);
       bit clear;
       for (int i = 0; i < LANES; i++) begin
+        if (!lane_config.enable[i] && config_value.enable[i]) enabled_from[i] = after_block ? cycle + ENABLE_LOAD : cycle;
         clear = (config_value.log2_window != lane_config.log2_window) ||
                 (lane_config.enable[i] && !config_value.enable[i]);
         if (clear) begin
@@ -658,7 +663,7 @@ package cpr_model_pkg;
     function void take_block_ends();
       while (end_cycle.size() > 0 && end_cycle[0] <= cycle) begin
         late_before = (cycle >= late_from) ? late : late_before;
-        late = last_end >= 0 && end_cycle[0] - last_end > LATE_SPACING;
+        late = last_end >= 0 && end_cycle[0] - last_end >= LATE_SPACING;
         late_from = end_cycle[0] + 1;
         last_end = end_cycle[0];
         ended_block = end_index[0];
@@ -903,6 +908,13 @@ package cpr_model_pkg;
       delayed_pilot = input_pilot[lane][slot];
       position = input_block_cycle[slot];
 
+      // An enable restarts the count, and estimates loaded up to it are dropped
+      if (enabled_from[lane] >= 0 && cycle - COUNT_LEAD >= enabled_from[lane]) begin
+        real_count[lane] = 0;
+        while (accepted[lane].size() > 0 && accepted[lane][0].loaded <= enabled_from[lane]) void'(accepted[lane].pop_front());
+        enabled_from[lane] = -1;
+      end
+
       // Real estimate count
       segment_cycle = cycle - SEGMENT_LEAD;
       count_position = 32 - count_lead;
@@ -915,7 +927,7 @@ package cpr_model_pkg;
       end
 
       // Segment start: the newest estimate loaded since the last start, else
-      // the current one is held
+      // the current one is held. One not loaded by then has missed its segment.
       if (position == 32) begin
         next_estimate = fresh_estimate(lane, segment_cycle);
         for (int k = 0; k < 8; k++) previous_coefficient[lane][k] = current_coefficient[lane][k];
@@ -924,7 +936,7 @@ package cpr_model_pkg;
           for (int k = 0; k < 8; k++) current_coefficient[lane][k] = next_estimate.coefficient[k];
           current_phase[lane] = next_estimate.phase;
         end
-        while (accepted[lane].size() > 0 && accepted[lane][0].loaded <= segment_cycle) void'(accepted[lane].pop_front());
+        accepted[lane].delete();
       end
       if (!delayed_valid) real_count[lane] = 0;
       symbol_valid = delayed_valid && real_count[lane] == 2;

@@ -121,6 +121,20 @@ package cpr_stimulus_pkg;
       lane_phase[lane] += radians;
     endfunction
 
+    // The lane's X and Y inputs trade places in the fibre.
+    function void swap_polarizations(int lane);
+      real swap_re;
+      real swap_im;
+      for (int row = 0; row < 2; row++) begin
+        swap_re = h_re[lane][2 * row];
+        swap_im = h_im[lane][2 * row];
+        h_re[lane][2 * row] = h_re[lane][2 * row + 1];
+        h_im[lane][2 * row] = h_im[lane][2 * row + 1];
+        h_re[lane][2 * row + 1] = swap_re;
+        h_im[lane][2 * row + 1] = swap_im;
+      end
+    endfunction
+
     // One cycle of all lanes. The pilot goes on symbol 0 in block cycles 8,
     // 24, 40 and 56, and a lane whose send bit is low carries zeros.
     function void next_cycle(logic [7:0] send, int block_cycle, logic [7:0] pilot_flags,

@@ -47,6 +47,7 @@ module cpr_tb;
   logic ref_clk = 0;
   logic hclk = 0;
   logic scan_clk = 0;
+  bit scan_clock_on = 1;           // scan_clk stops low while this is 0
   logic rst_n = 0;
   logic hresetn = 0;
   logic scan_mode = 0;
@@ -61,7 +62,7 @@ module cpr_tb;
 
   always #(ref_half_period) ref_clk = ~ref_clk;
   always #1.0 hclk = ~hclk;
-  always #5.0 scan_clk = ~scan_clk;
+  always #5.0 scan_clk = scan_clock_on ? ~scan_clk : 1'b0;
 
   // DEVICE UNDER TEST
 
@@ -158,7 +159,11 @@ module cpr_tb;
   end
 
   // RUN STATE
+  // A run takes one test or a comma-separated list of them, each from its
+  // own power-on.
 
+  string run_name = "workload";
+  string test_list [$];
   string test_name = "workload";
   int unsigned seed = 1;
   int errors = 0;
@@ -186,6 +191,8 @@ module cpr_tb;
   int pilot_move_left = 0;
   logic [7:0] stray_pilots = '0;   // lanes that flag a pilot at stray_pilot_cycle, once
   int stray_pilot_cycle = -1;
+  logic [7:0] dropped_pilots = '0; // lanes that omit the pilot flag at dropped_pilot_cycle, once
+  int dropped_pilot_cycle = -1;
   int cut_at = -1;                 // all lanes drop valid at this block cycle, once
   int cut_length = 0;              // cycles without valid before a new block starts
   int paused = 0;
@@ -236,6 +243,10 @@ module cpr_tb;
     if (running && paused == 0 && tx_block_cycle == stray_pilot_cycle) begin
       pilot_flags |= stray_pilots;
       stray_pilot_cycle = -1;
+    end
+    if (running && paused == 0 && tx_block_cycle == dropped_pilot_cycle) begin
+      pilot_flags &= ~dropped_pilots;
+      dropped_pilot_cycle = -1;
     end
     if (pilot_move_lane >= 0 && running) begin
       if ((tx_block_cycle & 15) == 8 && pilot_move_left == 0) begin
@@ -326,6 +337,10 @@ module cpr_tb;
   logic [7:0]   pilot_ring [256];
   longint       line_ring [256];   // number of the line sent, -1 for none
   longint lines_received = 0;
+  longint watch_from = -1;         // line from which valid edges are recorded
+  longint fall_line [LANES];       // first line from watch_from without valid, -1 for none
+  longint rise_line [LANES];       // first line with valid after fall_line, -1 for none
+  int watched_errors [LANES];      // wrong decisions from watch_from on
 
   // Decisions after each phase step, counted by the line that carried them
   typedef struct {
@@ -423,6 +438,7 @@ module cpr_tb;
     int sent_slot;
     int wrong;
     longint line_number;
+    longint output_line;
     string message;
 
     observed_valid = sym_out_valid;
@@ -498,7 +514,17 @@ module cpr_tb;
           end
         end
         decision_errors[i] += wrong;
+        if (watch_from >= 0 && line_ring[sent_slot] >= watch_from) watched_errors[i] += wrong;
         if (score_steps) score_step(i, line_ring[sent_slot], observed_valid[i] === 1'b1, wrong);
+      end
+    end
+
+    // Valid edges from the marked line
+    if (watch_from >= 0 && monitor_cycle > OUTPUT_LATENCY) begin
+      output_line = line_ring[int'((monitor_cycle - OUTPUT_LATENCY - 1) & 255)];
+      for (int i = 0; i < LANES && output_line >= watch_from; i++) begin
+        if (fall_line[i] < 0 && observed_valid[i] !== 1'b1) fall_line[i] = output_line;
+        else if (fall_line[i] >= 0 && rise_line[i] < 0 && observed_valid[i] === 1'b1) rise_line[i] = output_line;
       end
     end
 
@@ -674,6 +700,35 @@ module cpr_tb;
 
   bit finished = 0;
 
+  function automatic void start_test(string name);
+    test_name = name;
+    channel = new(seed);
+    models.delete();
+    mismatches.delete();
+    first_mismatch.delete();
+    predicted_valid.delete();
+    predicted_data.delete();
+    prediction_ready = 0;
+    armed = 0;
+    compared_symbols = 0;
+    count_valid = 0;
+    counted_cycles = 0;
+    check_decisions = 0;
+    watch_from = -1;
+    for (int i = 0; i < LANES; i++) begin
+      valid_count[i] = 0;
+      decision_errors[i] = 0;
+      gap_left[i] = 0;
+    end
+    garbage = 0;
+    cut_at = -1;
+    stray_pilot_cycle = -1;
+    dropped_pilot_cycle = -1;
+    pilot_move_lane = -1;
+    scan_clock_on = 1;
+    pll_model_pkg::drop_lock = 0;
+  endfunction
+
   task automatic finish_run(bit need_match = 1);
     int matched;
     matched = -1;
@@ -688,31 +743,42 @@ module cpr_tb;
       if (matched >= 0) fail($sformatf("output differs from the plan's reading, matches %s", models[matched].name));
       else fail("output matches no model reading");
     end
+    if (test_list.size() > 0) return;
+
     errors += ahb.protocol_errors + bus_reset_faults;
     finished = 1;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
-      $error("%s: %0d failed checks", test_name, errors);
+      $error("%s: %0d failed checks", run_name, errors);
     end
     $finish;
   endtask
 
-  // Watchdog, in simulated time. The phase step run takes about 440 us, the
-  // others 8 us at most.
-  initial begin
-    string name;
-    int limit_ns;
-    limit_ns = 20000;
-    if ($value$plusargs("test=%s", name) && name == "phase_step") limit_ns = 600000;
+  // Watchdog, in simulated time. The phase step test takes about 440 us,
+  // pll_scan about 50 us and the others 8 us at most.
+  function automatic longint watchdog_limit_ns();
+    longint limit_ns;
+    limit_ns = 0;
+    foreach (test_list[n]) begin
+      case (test_list[n])
+        "phase_step": limit_ns += 600000;
+        "pll_scan":   limit_ns += 80000;
+        default:      limit_ns += 20000;
+      endcase
+    end
+    return limit_ns;
+  endfunction
+
+  task automatic watchdog(longint limit_ns);
     #(limit_ns);
     if (!finished) begin
       $display("BENCH FAIL");
       $error("watchdog: %s did not finish", test_name);
       $finish;
     end
-  end
+  endtask
 
   // RUN HELPERS
 
@@ -1471,12 +1537,13 @@ module cpr_tb;
     check_reset_values();
     wait_core_ready();
 
-    // rst_n in the data phase of a write ends it with ERROR
+    // rst_n in the data phase of a write that completes at the next edge.
+    // The write ends OKAY and the reset then clears it.
     fork
       begin
         bit error;
         ahb.write(OFFSET_ADDRESS, 32'h1234, error);
-        if (!error) fail("write cut by rst_n ended OKAY");
+        if (error) fail("write completing at the first edge after rst_n fell ended with ERROR");
       end
       begin
         @(posedge hclk);
@@ -1558,6 +1625,520 @@ module cpr_tb;
     finish_run();
   endtask
 
+  // VALID EDGES
+
+  function automatic void watch_valid(longint from_line);
+    for (int i = 0; i < LANES; i++) begin
+      fall_line[i] = -1;
+      rise_line[i] = -1;
+      watched_errors[i] = 0;
+    end
+    watch_from = from_line;
+  endfunction
+
+  // Block and cycle of a line, counted from the given block start
+  function automatic string line_place(longint line, longint block_start);
+    longint block;
+    block = (line >= block_start) ? (line - block_start) / 64 : -((block_start - line + 63) / 64);
+    return $sformatf("block %0d cycle %0d", block, line - block_start - 64 * block);
+  endfunction
+
+  // WRITES CUT BY HRESETN
+
+  // The write starts at the next edge, and hresetn is sampled low at the
+  // two edges after its address phase. hresetn moves between edges, so that
+  // no simulator can let the address phase see it low.
+  task automatic cut_write(logic [11:0] address, logic [31:0] data, bit wait_state, string what);
+    bit error;
+    logic [31:0] unused;
+    logic ready_in_data_phase;
+    @(posedge hclk);
+    fork
+      ahb.transfer(1, address, data, 3'd2, unused, error);
+      begin
+        @(posedge hclk);
+        @(negedge hclk);
+        ready_in_data_phase = ahb_hreadyout;
+        hresetn = 0;
+        @(posedge hclk);
+        @(posedge hclk);
+        @(negedge hclk);
+        hresetn = 1;
+      end
+    join
+    if (!ahb.dropped) fail($sformatf("%s ended before hresetn", what));
+    if (ready_in_data_phase !== !wait_state)
+      fail($sformatf("%s: hreadyout %b in the data phase, expected %b", what, ready_in_data_phase, !wait_state));
+  endtask
+
+  task automatic run_write_cut();
+    cpr_config_t value;
+    cpr_config_t unapplied;
+
+    add_plan_model();
+    power_on();
+    value = channel_config(2);
+    apply_idle(value);
+
+    // Register writes, in the wait state and without one
+    cut_write(WINDOW_ADDRESS, 32'h5, 1, "WINDOW write");
+    cut_write(LOOP_GAIN_ADDRESS, 32'h37, 0, "LOOP_GAIN write");
+    cut_write(OFFSET_ADDRESS + 12'h8, 32'h1234, 0, "OFFSET[2] write");
+    check_config(value);
+
+    // A clear while an apply waits for the block start
+    start_traffic();
+    run_blocks(8);
+    wait_tx_cycle(2);
+    write_register(CONTROL_ADDRESS, 32'h1);
+    models_apply_at_block(value);
+    cut_write(CONTROL_ADDRESS, 32'h2, 1, "clear during an apply");
+    check_register(STATUS_ADDRESS, 32'h0000_0001, 32'h0000_0003);
+    wait_status_clear(STATUS_APPLY_BUSY, 60, "apply in traffic");
+    run_blocks(2);
+    check_flags("a clear cut by hresetn");
+
+    // An apply while a clear is busy, with other gains in the register file
+    unapplied = channel_config(2, 8'hFF, 8'h95);
+    write_config(unapplied);
+    wait_tx_cycle(2);
+    write_register(CONTROL_ADDRESS, 32'h2);
+    models_clear_flags();
+    cut_write(CONTROL_ADDRESS, 32'h1, 1, "apply during a clear");
+    check_register(STATUS_ADDRESS, 32'h0, 32'h0000_0001);
+    wait_status_clear(STATUS_CLEAR_BUSY, 40, "clear");
+    run_blocks(4);
+    check_flags("an apply cut by hresetn");
+    check_all_valid(32, "after the cut writes");
+    stop_traffic();
+    repeat (OUTPUT_LATENCY + 20) @(posedge clk_to_dm);
+
+    // Lock-lost clear
+    pll_model_pkg::drop_lock = 1;
+    #100;
+    pll_model_pkg::drop_lock = 0;
+    wait_core_ready();
+    wait_status_clear(STATUS_APPLY_BUSY, 40, "automatic apply");
+    check_register(STATUS_ADDRESS, 32'h0000_0114, 32'h0000_011F);
+    cut_write(STATUS_ADDRESS, 32'h0000_0100, 0, "lock-lost clear");
+    check_register(STATUS_ADDRESS, 32'h0000_0114, 32'h0000_011F);
+    write_register(STATUS_ADDRESS, 32'h0000_0100);
+    check_register(STATUS_ADDRESS, 32'h0000_0014, 32'h0000_011F);
+
+    // PLL settings, while held
+    write_register(PLL_CONTROL_ADDRESS, 32'h1);
+    #60;
+    cut_write(PLL_SETTING_ADDRESS, {12'h0, PLL_SETTING_OTHER}, 0, "PLL_SETTING write");
+    check_register(PLL_SETTING_ADDRESS, {12'h0, PLL_SETTING_RESET});
+    write_register(PLL_CONTROL_ADDRESS, 32'h0);
+    wait_core_ready();
+
+    check_config(unapplied);
+    start_traffic();
+    run_blocks(10);
+    check_all_valid(32, "after the PLL hold");
+    stop_traffic();
+    repeat (OUTPUT_LATENCY + 20) @(posedge clk_to_dm);
+    finish_run();
+  endtask
+
+  // SCAN MODE AND THE PLL RELEASE
+
+  localparam int RELEASE_CYCLES = 16;      // hclk cycles from the fall of scan_mode
+  localparam int SCAN_FILL_EDGES = 2048;   // more than any chain has flops
+
+  // Lowers scan_mode and follows the PLL for 300 ns. The release must come
+  // once, RELEASE_CYCLES hclk cycles or more after the fall, and the
+  // settings must not move within 20 ns of it. A shift can leave
+  // PLL_CONTROL.hold set, so the hold is cleared after 60 ns where asked.
+  task automatic leave_scan_mode(string when, bit clear_hold);
+    int releases;
+    int violations;
+    realtime fall;
+    realtime first_release;
+    realtime first_clock;
+    bit error;
+
+    releases = pll_model_pkg::releases;
+    violations = pll_model_pkg::rule_violations;
+    scan_mode = 0;
+    fall = $realtime;
+    first_release = -1.0;
+    first_clock = -1.0;
+    fork
+      for (int step = 0; step < 3000; step++) begin
+        #0.1;
+        if (first_release < 0.0 && pll_model_pkg::releases != releases) first_release = $realtime - fall;
+        if (first_clock < 0.0 && clk_to_eq === 1'b1) first_clock = $realtime - fall;
+      end
+      if (clear_hold) begin
+        #60;
+        ahb.write(PLL_CONTROL_ADDRESS, 32'h0, error);
+      end
+    join
+
+    $display("NOTE %s %s: PLL released %0.1f ns and core clock running %0.1f ns after scan_mode fell", test_name,
+             when, first_release, first_clock);
+    if (pll_model_pkg::releases - releases != 1)
+      fail($sformatf("%0d PLL releases after %s, expected one", pll_model_pkg::releases - releases, when));
+    if (first_release >= 0.0 && first_release < 2.0 * RELEASE_CYCLES)
+      fail($sformatf("PLL released %0.1f ns after %s, expected %0d ns or more", first_release, when,
+                     2 * RELEASE_CYCLES));
+    if (first_clock >= 0.0 && first_clock < 2.0 * RELEASE_CYCLES)
+      fail($sformatf("clk_to_eq ran %0.1f ns after %s", first_clock, when));
+    if (pll_model_pkg::rule_violations != violations)
+      fail($sformatf("PLL settings moved within 20 ns of the release after %s", when));
+  endtask
+
+  // Shifts a constant into every chain until all are full, stops scan_clk
+  // low and lowers scan_en. Returns about 10 ns after the last shift edge,
+  // with hclk low so that the root multiplexers switch without a glitch.
+  task automatic scan_shift(bit level);
+    realtime last_edge;
+    @(negedge hclk);
+    #0.5;
+    scan_mode = 1;
+    scan_clock_on = 1;
+    @(negedge scan_clk);
+    scan_en = 1;
+    scan_in = {SCAN_CHAINS{level}};
+    repeat (SCAN_FILL_EDGES) @(posedge scan_clk);
+    last_edge = $realtime;
+    scan_clock_on = 0;
+    @(negedge scan_clk);
+    scan_en = 0;
+    scan_in = '0;
+    #(last_edge + 9.25 - $realtime);
+    if (hclk === 1'b1) @(negedge hclk);
+    #0.25;
+  endtask
+
+  task automatic run_pll_scan();
+    add_plan_model();
+    power_on();
+    apply_idle(channel_config(2));
+    start_traffic();
+    run_blocks(4);
+    stop_traffic();
+    repeat (OUTPUT_LATENCY + 20) @(posedge clk_to_dm);
+
+    // scan_mode alone, with scan_clk stopped
+    scan_clock_on = 0;
+    if (scan_clk === 1'b1) @(negedge scan_clk);
+    @(negedge hclk);
+    #0.5;
+    scan_mode = 1;
+    #30;
+    if (pll_lock !== 1'b0) fail("PLL still locked with scan_mode high");
+    #170;
+    leave_scan_mode("scan_mode without scan_clk", 0);
+    wait_core_ready();
+
+    // Shift leaves every flop of the chains set and then clear. The chains
+    // pass QN to the next SI, so each fill sets only alternate flops. Outputs
+    // mean nothing from here to the next reset.
+    armed = 0;
+    scan_shift(1'b1);
+    leave_scan_mode("a shift of ones", 1);
+    scan_shift(1'b0);
+    leave_scan_mode("a shift of zeros", 1);
+
+    power_on();
+    apply_idle(channel_config(2));
+    start_traffic();
+    run_blocks(10);
+    check_all_valid(32, "after the scan shifts");
+    stop_traffic();
+    repeat (OUTPUT_LATENCY + 20) @(posedge clk_to_dm);
+    finish_run();
+  endtask
+
+  // LATE ESTIMATE AFTER A GAP
+  // After a gap of 8 cycles the estimate of the first block is loaded in the
+  // cycle in which its segment starts. The second block has a framing error,
+  // and its window restarts, so blocks 6 and 7 of the new run give the
+  // first two estimates in time, and valid returns with segment 7.
+
+  task automatic run_late_estimate();
+    longint first_line;
+    longint due_line;
+
+    add_plan_model();
+    power_on();
+    apply_idle(channel_config(2));
+    start_traffic();
+    run_blocks(10);
+    check_all_valid(64, "before the gap");
+
+    restart_after(8);
+    first_line = lines_sent - 1;
+    watch_valid(first_line);
+    wait_tx_cycle(63);
+    dropped_pilots = 8'hFF;
+    dropped_pilot_cycle = 24;
+    run_blocks(10);
+    check_all_valid(64, "after the gap");
+
+    due_line = first_line + 6 * 64 + 32;
+    for (int i = 0; i < LANES; i++) begin
+      if (rise_line[i] < 0)
+        fail($sformatf("lane %0d not valid again after the gap", i));
+      else if (rise_line[i] < due_line)
+        fail($sformatf("lane %0d valid again from %s of the new run, expected %s", i,
+                       line_place(rise_line[i], first_line), line_place(due_line, first_line)));
+    end
+    $display("NOTE %s lane 0 valid again from %s of the new run", test_name, line_place(rise_line[0], first_line));
+    check_flags("after the late estimate");
+
+    // Restarts at block cycles 10 and 11, on both sides of the last one
+    // that drops the estimate of the block before the cut
+    for (int at = 9; at <= 10; at++) begin
+      clear_flags();
+      cut_next_block(at, 1);
+      run_blocks(6);
+      check_flags($sformatf("a restart at block cycle %0d", at + 1));
+    end
+    run_blocks(2);
+    check_all_valid(32, "after the restarts");
+    stop_traffic();
+    repeat (OUTPUT_LATENCY + 20) @(posedge clk_to_dm);
+    finish_run();
+  endtask
+
+  // ENABLE RESTARTS VALID
+  // A lane disabled at a block start keeps its traffic, its last estimate
+  // and its valid output. The enable clears its count of estimates, so its
+  // valid falls and returns only with the second estimate after the enable.
+
+  task automatic disable_and_enable(int lane, bit swap, string when);
+    cpr_config_t enabled;
+    longint enable_line;
+    longint due_line;
+
+    apply_in_traffic(channel_config(2, ~(8'h01 << lane)));
+    if (swap) channel.swap_polarizations(lane);
+    run_blocks(10);
+
+    enabled = channel_config(2);
+    write_config(enabled);
+    wait_tx_cycle(2);
+    enable_line = lines_sent - 1 + 62;
+    watch_valid(enable_line - 64);
+    write_register(CONTROL_ADDRESS, 32'h1);
+    holding = enabled;
+    models_apply_at_block(enabled);
+    wait_status_clear(STATUS_APPLY_BUSY, 60, "enable");
+    run_blocks(12);
+
+    // Lines are placed from the block start that takes the enable (block 0).
+    // Estimates -1 and 0, fused after it, start the segments from block -1
+    // cycle 32 and from block 0 cycle 32.
+    due_line = enable_line - 32;
+    if (fall_line[lane] < 0 || fall_line[lane] >= due_line)
+      fail($sformatf("lane %0d valid throughout %s", lane, when));
+    else if (rise_line[lane] < 0)
+      fail($sformatf("lane %0d not valid again after %s", lane, when));
+    else if (rise_line[lane] < due_line)
+      fail($sformatf("lane %0d valid again from %s after %s, expected %s", lane, line_place(rise_line[lane], enable_line),
+                     when, line_place(due_line, enable_line)));
+    else
+      $display("NOTE %s lane %0d after %s: invalid from %s, valid again from %s", test_name, lane, when,
+               line_place(fall_line[lane], enable_line), line_place(rise_line[lane], enable_line));
+    $display("NOTE %s lane %0d after %s: %0d wrong decisions marked valid from block -1 on", test_name, lane, when,
+             watched_errors[lane]);
+
+    // A fused estimate leans on the neighbours' matrices, which no longer fit
+    // a lane with its polarizations swapped. Such a lane is judged against
+    // the model alone.
+    if (!swap && watched_errors[lane] != 0)
+      fail($sformatf("lane %0d: %0d wrong decisions marked valid after %s", lane, watched_errors[lane], when));
+  endtask
+
+  task automatic run_enable_restart();
+    add_plan_model();
+    power_on();
+    apply_idle(channel_config(2));
+    start_traffic();
+    run_blocks(10);
+    check_decisions = 1;
+
+    disable_and_enable(3, 0, "an enable");
+    disable_and_enable(3, 1, "an enable with the polarizations swapped");
+    check_flags("after the enables");
+    stop_traffic();
+    repeat (OUTPUT_LATENCY + 20) @(posedge clk_to_dm);
+    finish_run();
+  endtask
+
+  // RESPONSE WHEN RST_N FALLS
+  // The slave's outputs may change only at hclk edges. Every change and every
+  // edge is recorded while watched, and the outputs are also sampled just
+  // after each edge and just before the next.
+
+  bit watch_response = 0;
+  realtime response_changes [$];
+  realtime hclk_edges [$];
+
+  always @(ahb_hreadyout or ahb_hresp or ahb_hrdata) if (watch_response) response_changes.push_back($realtime);
+  always @(posedge hclk) if (watch_response) hclk_edges.push_back($realtime);
+
+  task automatic sample_response(int edges, string when);
+    logic [33:0] after_edge;
+    logic [33:0] before_edge;
+    repeat (edges) begin
+      @(posedge hclk);
+      #0.05;
+      after_edge = {ahb_hreadyout, ahb_hresp, ahb_hrdata};
+      #1.9;
+      before_edge = {ahb_hreadyout, ahb_hresp, ahb_hrdata};
+      if (before_edge !== after_edge)
+        fail($sformatf("%s: hreadyout, hresp, hrdata %b %b %h after an hclk edge, %b %b %h before the next", when,
+                       after_edge[33], after_edge[32], after_edge[31:0], before_edge[33], before_edge[32],
+                       before_edge[31:0]));
+    end
+  endtask
+
+  task automatic check_response_edges(string when);
+    int between;
+    bit on_edge;
+    between = 0;
+    foreach (response_changes[n]) begin
+      on_edge = 0;
+      foreach (hclk_edges[e]) if (response_changes[n] - hclk_edges[e] < 0.001 && hclk_edges[e] - response_changes[n] < 0.001) on_edge = 1;
+      if (!on_edge) begin
+        between++;
+        if (between <= 3) fail($sformatf("%s: slave outputs changed at %0.3f ns, between hclk edges", when,
+                                         response_changes[n]));
+      end
+    end
+  endtask
+
+  // A STATUS read is taken at edge E and rst_n falls delay_ns later, so the
+  // edge after E is the first to sample it low. The read completes there and
+  // ends OKAY with the value from before the reset, and the write taken at
+  // the next edge gets ERROR. Writes and reads of LOOP_GAIN follow through
+  // the reset. A write that ends OKAY must be seen by the read after it, or
+  // by the final read when no ERROR followed it, and a transfer that starts
+  // and ends with rst_n low must end with ERROR.
+  task automatic reset_during_read(real delay_ns);
+    string when;
+    bit error;
+    bit read_error;
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [7:0] written;
+    bit low_at_start;
+    bit written_okay;
+    bit errors_seen;
+    logic [7:0] expected;
+
+    when = $sformatf("rst_n %0.2f ns after a STATUS read", delay_ns);
+    write_register(LOOP_GAIN_ADDRESS, 32'h37);
+    check_register(STATUS_ADDRESS, 32'h0000_0014, 32'h0000_011F);
+    response_changes.delete();
+    hclk_edges.delete();
+    watch_response = 1;
+    expected = 8'h37;
+    errors_seen = 0;
+
+    @(posedge hclk);
+    fork
+      sample_response(40, when);
+      begin
+        @(posedge hclk);
+        #(delay_ns);
+        pulse_rst_n();
+      end
+      begin
+        ahb.read(STATUS_ADDRESS, status, error);
+        if (error) begin
+          errors_seen = 1;
+          fail($sformatf("%s: the read ended with ERROR, though it completes at the first edge after the fall", when));
+        end else if ((status & 32'h0000_011F) !== 32'h0000_0014) begin
+          fail($sformatf("%s: STATUS read OKAY as %h, expected %h from before the reset", when, status, 32'h14));
+        end
+        for (int n = 0; n < 8; n++) begin
+          written = 8'h40 + 8'(n);
+          low_at_start = (rst_n === 1'b0);
+          ahb.write(LOOP_GAIN_ADDRESS, {24'h0, written}, error);
+          if (n == 0 && !error)
+            fail($sformatf("%s: write with its address phase at the second edge after the fall ended OKAY", when));
+          else if (low_at_start && rst_n === 1'b0 && !error)
+            fail($sformatf("%s: write of LOOP_GAIN ended OKAY with rst_n low throughout", when));
+          written_okay = !error;
+          if (error) begin
+            errors_seen = 1;
+            expected = 8'hA4;
+          end else begin
+            expected = written;
+          end
+          low_at_start = (rst_n === 1'b0);
+          ahb.read(LOOP_GAIN_ADDRESS, data, read_error);
+          if (low_at_start && rst_n === 1'b0 && !read_error)
+            fail($sformatf("%s: read of LOOP_GAIN ended OKAY with rst_n low throughout", when));
+          if (read_error) begin
+            errors_seen = 1;
+            expected = 8'hA4;
+          end else if (written_okay && data !== {24'h0, written}) begin
+            fail($sformatf("%s: write of LOOP_GAIN = %h ended OKAY, the read after it gave %h", when, written, data));
+          end
+        end
+      end
+    join
+    watch_response = 0;
+    check_response_edges(when);
+
+    if (!errors_seen) fail($sformatf("%s: no transfer ended with ERROR", when));
+    wait_core_ready();
+    check_register(LOOP_GAIN_ADDRESS, {24'h0, expected});
+    check_register(STATUS_ADDRESS, 32'h0000_0014, 32'h0000_011F);
+  endtask
+
+  // rst_n falls 0.5 ns before the address phase of a WINDOW write, so the
+  // write is still in its wait state at the second edge that samples rst_n
+  // low and must end with ERROR.
+  task automatic reset_before_wait_state();
+    string when;
+    bit error;
+    when = "rst_n before a WINDOW write";
+    response_changes.delete();
+    hclk_edges.delete();
+    watch_response = 1;
+    @(posedge hclk);
+    fork
+      sample_response(12, when);
+      begin
+        ahb.write(WINDOW_ADDRESS, 32'h5, error);
+        if (!error) fail("WINDOW write in its wait state after rst_n fell ended OKAY");
+      end
+      begin
+        #1.5;
+        pulse_rst_n();
+      end
+    join
+    watch_response = 0;
+    check_response_edges(when);
+    first_access_after_reset(when, 0);
+    check_register(WINDOW_ADDRESS, 32'h4);
+    wait_core_ready();
+  endtask
+
+  task automatic run_reset_response();
+    add_plan_model();
+    power_on();
+    reset_during_read(0.15);
+    reset_during_read(1.7);
+    reset_before_wait_state();
+
+    apply_idle(channel_config(2));
+    start_traffic();
+    run_blocks(10);
+    check_all_valid(32, "after the resets");
+    stop_traffic();
+    repeat (OUTPUT_LATENCY + 20) @(posedge clk_to_dm);
+    finish_run();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": run_workload();
@@ -1572,6 +2153,11 @@ module cpr_tb;
       "idle":     run_idle();
       "drift":    run_drift();
       "phase_step": run_phase_step();
+      "write_cut": run_write_cut();
+      "pll_scan": run_pll_scan();
+      "late_estimate": run_late_estimate();
+      "enable_restart": run_enable_restart();
+      "reset_response": run_reset_response();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run(0);
@@ -1580,10 +2166,25 @@ module cpr_tb;
   endtask
 
   initial begin
-    void'($value$plusargs("test=%s", test_name));
+    int start;
+    longint limit_ns;
+    void'($value$plusargs("test=%s", run_name));
     void'($value$plusargs("seed=%d", seed));
-    channel = new(seed);
-    run_test();
+    start = 0;
+    for (int n = 0; n <= run_name.len(); n++) begin
+      if (n == run_name.len() || run_name[n] == ",") begin
+        test_list.push_back(run_name.substr(start, n - 1));
+        start = n + 1;
+      end
+    end
+    limit_ns = watchdog_limit_ns();
+    fork
+      watchdog(limit_ns);
+    join_none
+    while (test_list.size() > 0) begin
+      start_test(test_list.pop_front());
+      run_test();
+    end
   end
 
 endmodule
