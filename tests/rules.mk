@@ -280,10 +280,18 @@ GATE_CELL_MODELS := $(KIT_CELL_MODELS) $(FLOW_HOME)/platforms/asap7/verilog/stdc
 # RELEASE MATCH
 # The current RTL runs beside the RTL of an earlier release on the same random inputs, at the top
 # and at the partition, and every output is compared in every cycle: release 2.0 (1f68c2b) and the
-# ungated RTL of release 1.1's function (ec5d25e). The reference comes from git history, with every
-# module and package of it renamed so that both copies compile together. scan_en stays low, because
-# since release 2.1 registers behind a clock gate load on every edge that it passes, and scan_en
-# opens every gate.
+# ungated RTL of release 1.1's function (ec5d25e). The reference comes from git history and takes
+# the five function repairs made since, which the current RTL has on purpose:
+#   write-cut-by-hresetn   a checked write that hresetn cuts before it completes changes nothing
+#   bus-reset-on-hclk      the register file's reset and the bus side synchronizers move on hclk edges
+#   pll-release-restart    scan_mode restarts the PLL release at once and no shift state releases it
+#   late-estimate-dropped  an estimate loaded in its segment's first cycle is dropped, and block ends
+#                          72 cycles or more apart make the estimate late
+#   enable-restarts-count  an enable restarts the lane's count of real estimates
+# Each repair is kept as a patch for each reference in tests/release_match/repairs. Every module
+# and package of the patched reference is then renamed so that both copies compile together.
+# scan_en stays low, because since release 2.1 registers behind a clock gate load on every edge that
+# it passes, and scan_en opens every gate.
 RELEASE_MATCH_DIR     := $(TEST_BUILD)/release_match
 RELEASE_MATCH_BAD     := $(TEST_BUILD)/release_match_bad
 RELEASE_MATCH_SOURCES := $(TOP_SIM_RTL) $(TOP_SIM_MODELS) tb/cpr_stimulus_pkg.sv
@@ -293,11 +301,19 @@ RELEASE_MATCH_ARGS    ?= +scan_en_off
 TOP_MATCH_CYCLES      := 600000
 TRACKER_MATCH_CYCLES  := 1200000
 
-# $(1) folder, $(2) commit, $(3) damage script for the reference's correlator, if any. A damage
-# script that changes nothing fails here, so the bad case cannot pass on an intact reference.
+RELEASE_MATCH_REPAIRS := write-cut-by-hresetn bus-reset-on-hclk pll-release-restart late-estimate-dropped \
+                         enable-restarts-count
+
+# $(1) folder, $(2) commit, $(3) damage script for the reference's correlator, if any. A patch is
+# applied without fuzz, and one that is missing or does not apply fails. A damage script that
+# changes nothing fails here, so the bad case cannot pass on an intact reference.
 define release_match_reference
 	@rm -rf $(1)/reference && mkdir -p $(1)/reference
 	@git archive $(2) rtl designs/cpr_top.json | tar -x -C $(1)/reference
+	@for repair in $(RELEASE_MATCH_REPAIRS); do \
+	  patch -d $(1)/reference -p1 -s -F 0 -N -r - --no-backup-if-mismatch < tests/release_match/repairs/$(2)/$$repair.patch \
+	    || { echo "RELEASE MATCH FAILED: repair $$repair does not apply to $(2)"; exit 1; }; \
+	done
 	$(if $(3),@sed -f $(3) $(1)/reference/rtl/pilot_correlator.sv > $(1)/damaged.sv)
 	$(if $(3),@! cmp -s $(1)/damaged.sv $(1)/reference/rtl/pilot_correlator.sv)
 	$(if $(3),@mv $(1)/damaged.sv $(1)/reference/rtl/pilot_correlator.sv)
@@ -336,8 +352,8 @@ define release_match_bad_level
 	@grep -E '^RELEASE MATCH FAILED at .* port ' $(1)/sim.log | sed 's/^/$(notdir $(1)): /'
 endef
 
-# The damaged reference loads the correlator's determinant in the wrong cycles, which both levels
-# must report as a difference.
+# The damaged reference takes the repairs as the others do, and then loads the correlator's
+# determinant in the wrong cycles, which both levels must report as a difference.
 release-match-bad:
 	$(call release_match_reference,$(RELEASE_MATCH_BAD),ec5d25e,tests/cases/release_match_bad/damage.sed)
 	$(call release_match_bad_level,$(RELEASE_MATCH_BAD)/top,release_match_tb,$(TOP_MATCH_CYCLES))
@@ -348,9 +364,9 @@ release-match-bad:
 # MUTANT CATCH
 # A survivor of the mutation test that changes an output gets a case folder: damage.sed puts the
 # mutant into a copy of rtl/ and must change exactly one file there, and bench.args names the
-# release match bench and its plusargs. The bench runs the current RTL against release 2.0 with those
-# plusargs, which must pass, and then the mutated copy against the current RTL, which must fail on a
-# port. The first run shows that the stimulus alone makes no difference.
+# release match bench and its plusargs. The bench runs the current RTL against release 2.0 with its
+# repairs and those plusargs, which must pass, and then the mutated copy against the current RTL,
+# which must fail on a port. The first run shows that the stimulus alone makes no difference.
 #   mutant_delay_address   reset value of the delay's write address 32, caught by lock losses of one
 #                          to three cycles and reads of the estimate flags after them
 #   mutant_refiner_enable  the refiner's enable pipeline without reset, caught by the same lock losses
@@ -359,7 +375,9 @@ release-match-bad:
 MUTANT_CATCH_DIR    := $(TEST_BUILD)/mutant_catch
 MUTANT_CATCH_CASES  := tests/cases/mutant_delay_address tests/cases/mutant_refiner_enable \
                        tests/cases/mutant_window_reset
-MUTANT_CATCH_CYCLES := 300000
+# The delay's address mutant shows only after a short lock drop in traffic that a flag read follows,
+# and on seed 1 the first such case comes at core cycle 322,703.
+MUTANT_CATCH_CYCLES := 600000
 MUTANT_CATCH_LINES  := '^(NOTE events|RELEASE MATCH)'
 
 # $(1) case folder
