@@ -52,16 +52,16 @@ signoff::
 # signoff runs there. Release 1.1 is the functional ECO on release 1.0's routed databases, and its
 # make signoff builds both. Release 2.0 is taken at 4b6da36, which holds the sources of 1f68c2b and
 # the top's cell-area record from its clean run.
-RELEASE_COMMITS := 1.0=f53da2e 1.1=805f4ba 2.0=4b6da36
+RELEASE_COMMITS := 1.0=f53da2e 1.1=805f4ba 2.0=4b6da36 2.1=63efa2f
 release_commit   = $(patsubst $(1)=%,%,$(filter $(1)=%,$(RELEASE_COMMITS)))
 
-$(addprefix release-,1.0 1.1 2.0): release-%:
+$(addprefix release-,1.0 1.1 2.0 2.1): release-%:
 	rm -rf build/release-$*
 	mkdir -p build/release-$*
 	git archive $(call release_commit,$*) | tar -x -C build/release-$*
 	$(MAKE) -C build/release-$* signoff THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS)
 
-.PHONY: $(addprefix release-,1.0 1.1 2.0)
+.PHONY: $(addprefix release-,1.0 1.1 2.0 2.1)
 
 # PIN TABLES
 # The pins of both levels stay where release 1.0's layout put them. The tables in flow/ were written

@@ -275,6 +275,33 @@ both levels (``doc/release-2.0.rst``). For the chip:
 - ``clk_to_eq`` and ``clk_to_dm`` lie at 159.8 to 183.0 ps, inside the
   window of 150 to 200 ps.
 
+Changes in release 2.2
+----------------------
+
+Release 2.2 repairs five faults of function that showed at the pins of
+``cpr_top`` (run repair-01). For the chip:
+
+- A write that ``hresetn`` cuts before it completes changes nothing. A
+  write that takes a wait state acts when it completes, at the end of the
+  cycle after the wait state.
+- The register file takes ``rst_n`` through a two-flop synchronizer, so the
+  AHB-Lite outputs change only at ``hclk`` edges. A transfer that completes
+  at the second edge that samples ``rst_n`` low or earlier ends as usual
+  (Interface, section AHB-Lite slave, gives the full rule).
+- The PLL is held in reset at once while ``scan_mode`` is high, whether or
+  not ``scan_clk`` runs, and leaves reset on the 18th ``hclk`` edge after
+  ``scan_mode`` falls, once.
+- A lane's ``sym_out_valid`` falls when an apply enables it and rises after
+  two fused estimates. An estimate that misses its segment, a gap of 8
+  cycles or more included, is dropped.
+- The partition is timed with 40 ps of setup uncertainty on its clock, the
+  top's figure.
+- Outlines, pins and layers of both levels are release 2.1's. Every view is
+  new and must be taken as a set from ``make handoff``.
+- The channel between the PLL halo and the partitions is 17.77 um, over the
+  12 um allowed for plain channels. The floorplan is release 2.1's, and
+  ``make top-check-channels`` reports it.
+
 Changes in release 2.1
 ----------------------
 
