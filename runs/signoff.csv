@@ -3,19 +3,19 @@ cpr_top,bench_dd_loop_cycles,7
 cpr_top,bench_phase_step_late_errors,0
 cpr_top,bench_phase_step_recovery_cycles,104
 cpr_top,bench_symbols_per_cycle,2
-cpr_top,cell_area_um2,5600.28
+cpr_top,cell_area_um2,5566.18
 cpr_top,core_area_um2,127092
 cpr_top,die_area_um2,128881
-cpr_top,excepted_endpoints,667
+cpr_top,excepted_endpoints,512
 cpr_top,exceptions,16
-cpr_top,hold_slack_ns,0.008906
+cpr_top,hold_slack_ns,0.008535
 cpr_top,max_delays_ns,1
 cpr_top,period_ns,6.4
-cpr_top,power_mw,159.685
-cpr_top,setup_slack_ns,0.048222
-cpr_top,synth_cells,27988
-cpr_top,timed_endpoints,26801
-cpr_top,wire_length_um,455110
+cpr_top,power_mw,159.389
+cpr_top,setup_slack_ns,0.063907
+cpr_top,synth_cells,27931
+cpr_top,timed_endpoints,26798
+cpr_top,wire_length_um,457737
 cpr_top_eco,bench_dd_loop_cycles,7
 cpr_top_eco,bench_phase_step_late_errors,0
 cpr_top_eco,bench_phase_step_recovery_cycles,104
@@ -37,18 +37,18 @@ tracker,bench_dd_loop_cycles,7
 tracker,bench_phase_step_late_errors,0
 tracker,bench_phase_step_recovery_cycles,111
 tracker,bench_symbols_per_cycle,2
-tracker,cell_area_um2,4142.88
+tracker,cell_area_um2,4159.6
 tracker,core_area_um2,8474.71
 tracker,die_area_um2,8902.31
 tracker,excepted_endpoints,0
 tracker,exceptions,2
-tracker,hold_slack_ns,0.011631
+tracker,hold_slack_ns,0.013948
 tracker,period_ns,1
-tracker,power_mw,18.0222
-tracker,setup_slack_ns,0.030191
-tracker,synth_cells,27413
+tracker,power_mw,17.9948
+tracker,setup_slack_ns,0.024771
+tracker,synth_cells,27613
 tracker,timed_endpoints,11962
-tracker,wire_length_um,134717
+tracker,wire_length_um,136502
 tracker_eco,bench_dd_loop_cycles,7
 tracker_eco,bench_phase_step_late_errors,0
 tracker_eco,bench_phase_step_recovery_cycles,111
