@@ -1963,6 +1963,12 @@ module cpr_tb;
     check_decisions = 1;
 
     disable_and_enable(3, 0, "an enable");
+
+    // Every other lane in turn, since each partition restarts its own count
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane != 3) disable_and_enable(lane, 0, "an enable");
+    end
+
     disable_and_enable(3, 1, "an enable with the polarizations swapped");
     check_flags("after the enables");
     stop_traffic();
