@@ -129,9 +129,10 @@ Resets are applied in this order:
 1. ``rst_n`` is held low for at least 8 ns with ``ref_clk`` and ``hclk``
    running, and ``scan_mode`` and ``scan_en`` low. ``hresetn`` resets only
    the AHB-Lite interface and needs at least two ``hclk`` edges while low.
-2. After ``rst_n`` rises, the PLL leaves reset 16 ``hclk`` cycles after the
-   synchronized release (and after ``PLL_CONTROL.hold`` is cleared and
-   ``scan_mode`` has fallen), and locks.
+2. After ``rst_n`` rises, the PLL leaves reset on the 18th ``hclk`` edge
+   that samples it high, or later if ``PLL_CONTROL.hold`` is set or
+   ``scan_mode`` is high (Interface, section Clocks and resets), and
+   locks.
 3. The core domain leaves reset once the PLL has locked, applies the
    register file by itself and raises ``core_ready``.
 4. Software programs the register file, waits until ``STATUS.apply_busy``
