@@ -36,7 +36,10 @@ What changed
   of the top.
 
 Both levels were laid out anew from the sources. The partition's LEF
-abstract is byte for byte the one built from release 2.1's sources.
+abstract is byte for byte the one built from release 2.1's sources, and
+``make handoff`` collected 28 files from the build of signoff-clean-09.
+The testbench change of ``16c8b1a``, which followed that run, was signed
+off on the same build at both levels.
 
 Before and after
 ----------------

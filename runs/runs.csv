@@ -50,3 +50,5 @@ area-02,tracker,route,0.020,0.000,0.008,,0,4122.1,29859,2026-12-25 8c086be
 area-02,tracker,route,0.018,0.000,0.008,,0,4123.4,29872,2026-12-25 d0a1d20
 signoff-clean-08,tracker,route,0.023,0.000,0.012,,0,4142.9,30156,2026-12-25 6365f2c
 signoff-clean-08,cpr_top,eco,0.048,0.000,0.011,,0,5600.3,40951,2026-12-25 6365f2c
+signoff-clean-09,tracker,route,0.019,0.000,0.014,,0,4159.6,30340,2026-12-25 d432be3
+signoff-clean-09,cpr_top,eco,0.063,0.000,0.007,,0,5566.2,40521,2026-12-25 d432be3
