@@ -290,8 +290,10 @@ Release 2.2 repairs five faults of function that showed at the pins of
   at the second edge that samples ``rst_n`` low or earlier ends as usual
   (Interface, section AHB-Lite slave, gives the full rule).
 - The PLL is held in reset at once while ``scan_mode`` is high, whether or
-  not ``scan_clk`` runs, and leaves reset on the 18th ``hclk`` edge after
-  ``scan_mode`` falls, once.
+  not ``scan_clk`` runs, and leaves reset once, on the 17th or 18th ``hclk``
+  edge after ``scan_mode`` falls (the 17th when it falls while ``hclk`` is
+  high, because the clock root then switches to ``hclk`` with a rising edge,
+  run pll-release-01).
 - A lane's ``sym_out_valid`` falls when an apply enables it and rises after
   two fused estimates. An estimate that misses its segment, a gap of 8
   cycles or more included, is dropped.

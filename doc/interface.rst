@@ -85,10 +85,12 @@ starts again while ``rst_n`` is low or the register file is in reset, while
 ``scan_mode`` is high. ``rst_n`` and ``scan_mode`` put the PLL into reset at
 once, without an ``hclk`` edge, and their release passes a two-flop
 synchronizer. The PLL therefore leaves reset on the 18th ``hclk`` edge,
-counting from the first edge that samples ``rst_n`` high and ``scan_mode``
-low, or on the 16th edge after the write that clears ``hold``, whichever is
-later. Its settings are stable for at least 32 ns before the release, and
-no state left by a scan shift can release it earlier.
+counting from the first edge that samples ``rst_n`` high, on the 17th or
+18th edge after ``scan_mode`` falls (the 17th when it falls while ``hclk``
+is high, because the clock root then switches to ``hclk`` with a rising
+edge), or on the 16th edge after the write that clears ``hold``, whichever
+is later. Its settings are stable for at least 32 ns before the release,
+and no state left by a scan shift can release it earlier.
 
 The register file and the ``hclk`` side of the handshakes take ``rst_n``
 through a two-flop synchronizer in both directions, so the bus outputs

@@ -24,7 +24,9 @@ What changed
   ERROR).
 - The PLL is held in reset at once while ``scan_mode`` is high, and its
   release flop has an asynchronous reset, so no scan shift can release it.
-  It leaves reset on the 18th ``hclk`` edge after ``scan_mode`` falls.
+  It leaves reset on the 17th or 18th ``hclk`` edge after ``scan_mode``
+  falls, the 17th when it falls while ``hclk`` is high, because the clock
+  root then switches to ``hclk`` with a rising edge (run pll-release-01).
 - An estimate loaded in its segment's first cycle, or after a gap of 8
   cycles or more, is dropped, and an enable restarts a lane's count of
   estimates, so ``sym_out_valid`` is low until two estimates after it.

@@ -200,8 +200,8 @@ module top_shift_tb;
     scan_mode = 1'b0;
 
     // PLL RELEASE
-    // The release comes on exactly the 18th hclk edge: two to synchronize scan_mode, then the count
-    // of 16. It is sampled just after each edge.
+    // scan_mode falls while hclk is low, so the release comes on exactly the 18th hclk edge: two to
+    // synchronize scan_mode, then the count of 16. It is sampled just after each edge.
     release_cycles = 0;
     while (dut.u_pll.reset_n !== 1'b1 && release_cycles < RELEASE_LIMIT) begin
       @(posedge hclk);
